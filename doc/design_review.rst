@@ -1,0 +1,208 @@
+Design review
+=============
+
+The plan of Komarno-PBC was reviewed before design work began, by working
+concrete cases through it step by step: ordinary operation, limits, errors and
+mode changes, and the budgets. Each fault was kept only with a case that
+shows it. A second pass over the fixed plan found five more (S1 to S5). The
+fixes are part of Specification and Interface.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 16 31 9 23 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The next block's first vertex arrives before the close takes effect
+     - In a mesh, the triangle that closes block N is followed at once by
+       (c, b, d). The repeated c hits block N's entry two cycles after the
+       closing beat and takes slot 125 of block N+1, which was never written.
+     - Serious
+     - After any triangle that may close the block, ingest holds
+       ``vtx_ready`` low until the valid bits are cleared, the slot counter
+       is zeroed and the next half is selected.
+     - ``mesh``, a closing triangle that shares vertices with the next, at
+       full input rate
+   * - R2
+     - One set of block parameters serves two closed blocks
+     - Block N+1 closes early at end of draw while N drains, and N's remaining
+       vertices are quantized with N+1's bases and shifts. A width commit
+       during N+1 also changes N's length after its burst length is fixed.
+     - Serious
+     - The tracker holds a closed block's ranges until the lanes finish the
+       block before, and each block keeps its own limits and widths (taken as
+       in S3).
+     - ``limits``, a short block closing while the one before drains, and a
+       width commit during a block
+   * - R3
+     - The normal read-ahead overwrites the beat-2 read register
+     - The lanes use words 16 to 20 in the second and third cycles of a
+       vertex, and a read-ahead in an idle cycle reloads the same register.
+     - Moderate
+     - The read-ahead loads a 96-bit normal register of its own.
+     - ``workload``, records compared with the model, normals included
+   * - R4
+     - A registered ready breaks valid and ready on AW, W and the descriptors
+     - With ``axi_wready`` registered, beat 0 is still presented after its
+       transfer, so the hub takes it twice and WLAST lands on the wrong beat.
+       Dropping valid every other cycle instead halves the write rate.
+     - Moderate
+     - Each incoming ready enables its channel's output register directly.
+       ``vtx_ready`` is a register with a two-entry skid buffer.
+     - ``backpressure``, random ready patterns on every port with a protocol
+       checker
+   * - R5
+     - Four AWLEN bits are constant, not one
+     - Bursts are at most 16 beats, so ``axi_awlen[7:4]`` is always zero.
+     - Minor
+     - All four bits are listed as allowed constants.
+     - Sign-off structure check
+   * - R6
+     - A block held at overflow deadlocks
+     - A held block keeps its half and the next block fills the other. A base
+       applied only at a block boundary never reaches the held block, so
+       ``vtx_ready`` stays low for good.
+     - Serious
+     - A held block counts as not started, so every new copy's base and
+       limit reach it (as amended for S1).
+     - ``overflow``, both halves full, then a commit, then the rest of the
+       draw
+   * - R7
+     - An 8-cycle core reset is shorter than the status handshake it must
+       clear
+     - A core reset during a status request ends before the ring's
+       synchronizer has seen the request fall, and the ring captures the next
+       status word while it changes.
+     - Serious
+     - ``rst_n`` stays low for at least 40 ``clk`` cycles, a side waits for
+       the acknowledge to fall before its first request, and the held transfer
+       word is not reset.
+     - ``reset_core`` and ``reset_sweep``, a core reset in each cycle of a
+       status and a configuration transfer, at the minimum length
+   * - R8
+     - Handshake outputs stay valid for three cycles after the reset pin falls
+     - Behind a synchronous reset and two plain flops, the valid outputs and
+       ``vtx_ready`` clear three cycles late, or never if the clock stops,
+       which breaks AXI4 when the hub resets on the same pin.
+     - Moderate
+     - Reset synchronizers assert at once and release on the clock, and their
+       output gates the handshake outputs.
+     - ``reset_core`` and ``reset_ring``, each reset in mid-traffic with the
+       outputs checked in the same cycle
+   * - R9
+     - No mode covers capture timing between the two clocks
+     - In capture both clocks run from the tester, while ``func`` times the
+       crossings only by a maximum delay without hold.
+     - Moderate
+     - Each capture pulses one clock only (Specification, Test, and
+       Integration notes, Scan).
+     - Crossing constraints in ``func``, sign-off timing in ``func``
+   * - R10
+     - A synchronous reset cannot clear registers behind a closed clock gate
+     - A core reset in mid-drain closes the octahedral unit's gate, its stages
+       never see the reset, and stale results come out valid when the gate
+       opens.
+     - Moderate
+     - The gate wrapper opens the gate while its domain is in reset, and
+       valid bits are never gated.
+     - ``reset_core``, a core reset in mid-drain and then a new block, and
+       ``reset_sweep`` on the netlist from random start states
+   * - R11
+     - Hold binds at the SRAM inputs, with no room reserved for it
+     - Each input needs 63 ps at the fast corner and a scan flop gives about
+       27 ps. Fixed at every pin this takes about 18,000 cells, over the 10%
+       hold-cell limit.
+     - Serious
+     - SRAM clock pins about 40 ps ahead of their channel's registers, and
+       delay cells on each write-register bit ahead of its fanout, with room
+       for about 1,300 in each channel.
+     - Sign-off hold at the fast corner and the clock tree report, in the
+       first full layout pass (not yet run)
+   * - R12
+     - Ring ports have no time left in scan shift
+     - With ``ring_clk`` at 5 ns in ``shift`` and a 5 ns budget each way,
+       every ring input and output fails setup.
+     - Serious
+     - The 5 ns ring budget applies in ``func`` only, and in ``shift`` every
+       port has 2.0 ns each way.
+     - Sign-off timing in shift, in the first full layout pass (not yet run)
+   * - R13
+     - The clock cannot enter between clusters
+     - The beat-1 cluster covers the middle of the north edge. A trunk down to
+       the south band and back up to the channels costs about 336 ps to the
+       farthest register.
+     - Moderate
+     - An M6 spine over the macros at the height of the SRAM clock pins feeds
+       the channels, and a trunk with reserved tracks descends the beat-1
+       channel.
+     - Clock tree report of insertion and skew, in the first full layout pass
+       (not yet run)
+   * - R14
+     - The grid has no M7 link, and a 40 um feed pitch misses 3% over the
+       macros
+     - M6 and M8 both run horizontally, so without M7 straps the upper mesh
+       reaches the lower one only by chance. The macro band at about
+       3 W/mm2 drops about 3.2% at a 40 um feed pitch.
+     - Moderate
+     - Sparse M7 straps link M6 to M8, and the grid is fed at a 30 um pitch,
+       about 1.8%.
+     - Sign-off ir at the typical corner, in the first full layout pass (not
+       yet run)
+   * - S1
+     - A commit moves the write address in mid-block
+     - The first fix for R6 loaded a new base into the writer at once. A
+       commit during a block's write moved the address in mid-block, and the
+       following blocks were written back over blocks already reported.
+     - Serious
+     - The writer takes base and limit only between blocks, with a held block
+       counting as not started, and restarts the write address only on a
+       commit with its restart bit.
+     - ``overflow`` and ``limits``, commits with and without the restart bit
+       during a block's write and while it is held
+   * - S2
+     - Bus bits ordered westward
+     - Every south bus had bit 0 at its east end, the reverse of the
+       neighbours' order, so each bus would cross itself at the boundary.
+     - Serious
+     - Every bus has bit 0 at its west end and ascends eastward.
+     - ``scripts/check_placed``, pin order and sides
+   * - S3
+     - A commit made while the core is idle misses the next draw's first
+       block
+     - A block took its settings when it started filling, as soon as a half
+       was free. The block after an idle gap had therefore taken the old
+       settings before a commit made in the gap arrived.
+     - Moderate
+     - Each block takes its limits and widths when its first beat is
+       accepted, so a commit that completes before a draw governs all of it.
+     - ``limits``, a commit while the core is idle and then a draw
+   * - S4
+     - Opening clock gates in reset overwrites a transfer word
+     - The gate wrapper opens every gate while its domain is in reset (the
+       fix for R10). A transfer word behind such a gate reloads during its own
+       side's reset while the other side is still capturing it.
+     - Serious
+     - The two transfer words of the crossing are ungated registers with an
+       enable multiplexer, kept off the clock gates.
+     - ``reset_sweep``, each reset in each cycle of a transfer between the
+       clocks
+   * - S5
+     - The step never goes below one unit of the larger magnitude
+     - The fixed-point unit was the unit in the last place of the larger
+       magnitude and the lanes shifted right only, so a narrow range with a
+       wide width got a step larger than the smallest that fits.
+     - Moderate
+     - The fixed-point unit is one bit below that unit, and the lanes shift
+       left as well as right (Interface, Ranges and step).
+     - ``limits`` and ``workload``, ranges narrower than the width, compared
+       with the model
+
+The same cases confirmed the macro area and the outline, the cluster sizes,
+the south pin pitch, the SRAM read path, the header deadline, the slot range,
+the descriptor fields, the longest block of 202 beats and the all-unique
+throughput.
