@@ -94,7 +94,7 @@ module axi_writer
   logic         wlast_q;
   logic [255:0] wdata_q;
   logic         write_start;
-  logic         aw_enable;
+  logic         aw_load;
   logic         address_issue;
   logic         w_enable;
   logic         beat_take;
@@ -201,14 +201,19 @@ module axi_writer
   // Issue the address bursts, each ending at the next 512-byte boundary or at
   // the end of the block, so every burst after the first starts on a boundary
   assign burst_beats = (address_remaining < 8'(5'd16 - {1'b0, burst_address[3:0]})) ? address_remaining[4:0] : 5'd16 - {1'b0, burst_address[3:0]};
-  assign aw_enable = !awvalid_q || axi_awready;
+  // Load a burst only into an empty address register. axi_awready then clears
+  // the valid bit alone and stays out of the address adders, at the cost of one
+  // idle cycle between bursts of up to 16 beats.
   assign address_issue = state == WRITE && address_remaining != 8'd0;
+  assign aw_load = !awvalid_q && address_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awvalid_q <= 1'b0;
-    end else if (aw_enable) begin
-      awvalid_q <= address_issue;
+    end else if (aw_load) begin
+      awvalid_q <= 1'b1;
+    end else if (axi_awready) begin
+      awvalid_q <= 1'b0;
     end
   end
 
@@ -217,7 +222,7 @@ module axi_writer
       address_remaining <= '0;
     end else if (write_start) begin
       address_remaining <= length_q;
-    end else if (aw_enable && address_issue) begin
+    end else if (aw_load) begin
       address_remaining <= address_remaining - 8'(burst_beats);
     end
   end
@@ -225,7 +230,7 @@ module axi_writer
   always_ff @(posedge clk) begin
     if (state == COMPARE) begin
       burst_address <= block_address;
-    end else if (aw_enable && address_issue) begin
+    end else if (aw_load) begin
       burst_address <= {burst_address[34:4] + 31'd1, 4'd0};
     end
   end
@@ -234,7 +239,7 @@ module axi_writer
     if (!rst_n) begin
       awaddr_q <= '0;
       awlen_q <= '0;
-    end else if (aw_enable && address_issue) begin
+    end else if (aw_load) begin
       awaddr_q <= burst_address;
       awlen_q <= 4'(burst_beats - 5'd1);
     end
