@@ -282,7 +282,7 @@ module oct_encode (
   assign folded_y = unit_negative[2][2] ? (16'h8000 - unit_quotient_x[2]) : unit_quotient_y[2];
 
   // Result queue
-  logic [33:0]            queue_entry [DEPTH];
+  wire  [DEPTH*34-1:0]    queue_entry;
   logic [2:0]             write_index;
   logic [2:0]             read_index;
   logic                   queue_write;
@@ -304,8 +304,9 @@ module oct_encode (
   end
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clk;
-    logic entry_write;
+    logic        entry_clk;
+    logic        entry_write;
+    logic [33:0] entry_value;
 
     assign entry_write = queue_write && (write_index == k);
 
@@ -318,8 +319,10 @@ module oct_encode (
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_entry[k] <= {unit_negative[2][1], unit_negative[2][0], folded_y, folded_x};
+      entry_value <= {unit_negative[2][1], unit_negative[2][0], folded_y, folded_x};
     end
+
+    assign queue_entry[34*k +: 34] = entry_value;
   end
 
   // Scale to the normal width
@@ -327,7 +330,7 @@ module oct_encode (
   logic [3:0]  scale;
   logic [15:0] width_mask;
 
-  assign head = queue_entry[read_index];
+  assign head = queue_entry[34*read_index +: 34];
   assign scale = 4'd0 - normal_width[3:0];
 
   always_comb begin

@@ -393,13 +393,14 @@ module packer
   // Push list beats after the records
   logic [1:0] push_bank;
   logic [4:0] pushed_beats;
-  logic       index_mode;
+  logic       list_select;
   logic       index_push;
   logic       index_final;
   logic       head_full;
 
-  assign index_mode = (state == STATE_INDEX) && !rotate_valid;
-  assign index_push = index_mode && advance && head_full;
+  // List beats follow the flush, which leaves the rotate stage one
+  // advancing cycle into the index phase
+  assign index_push = list_select && advance && head_full;
   assign index_final = (pushed_beats + 5'd1 == beat_count);
 
   // Register the head bank's state so the push decision stays short
@@ -440,6 +441,7 @@ module packer
       state <= STATE_IDLE;
       header_count <= 3'd0;
       pushed_beats <= 5'd0;
+      list_select <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -468,10 +470,14 @@ module packer
           end
         end
         default: begin
+          if (advance) begin
+            list_select <= 1'b1;
+          end
           if (index_push) begin
             pushed_beats <= pushed_beats + 5'd1;
             if (index_final) begin
               state <= STATE_IDLE;
+              list_select <= 1'b0;
             end
           end
         end
@@ -497,13 +503,13 @@ module packer
   logic [1:0]   queue_next;
   logic         write_pointer;
   logic         read_pointer;
-  logic [255:0] queue_data [2];
-  logic         queue_final [2];
-  logic         queue_half [2];
+  wire  [511:0] queue_data;
+  wire  [1:0]   queue_final;
+  wire  [1:0]   queue_half;
 
   assign push = (advance && rotate_valid && rotate_push) || index_push;
-  assign push_final = index_mode ? index_final : rotate_final;
-  assign push_data = index_mode ? {4'd0, bank_data[252*push_bank +: 252]} : filled_beat;
+  assign push_final = list_select ? index_final : rotate_final;
+  assign push_data = list_select ? {4'd0, bank_data[252*push_bank +: 252]} : filled_beat;
   assign queue_pop = (queue_count != 2'd0) && block_beat_ready;
   assign queue_next = queue_count + {1'b0, push} - {1'b0, queue_pop};
 
@@ -530,8 +536,11 @@ module packer
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_queue
-    logic entry_clk;
-    logic entry_write;
+    logic         entry_clk;
+    logic         entry_write;
+    logic [255:0] entry_data;
+    logic         entry_final;
+    logic         entry_half;
 
     assign entry_write = push && (write_pointer == e);
 
@@ -544,13 +553,17 @@ module packer
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_data[e] <= push_data;
-      queue_final[e] <= push_final;
-      queue_half[e] <= half;
+      entry_data <= push_data;
+      entry_final <= push_final;
+      entry_half <= half;
     end
+
+    assign queue_data[256*e +: 256] = entry_data;
+    assign queue_final[e] = entry_final;
+    assign queue_half[e] = entry_half;
   end
 
   assign block_beat_valid = (queue_count != 2'd0);
-  assign block_beat_data = queue_data[read_pointer];
+  assign block_beat_data = queue_data[256*read_pointer +: 256];
 
 endmodule

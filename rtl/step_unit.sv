@@ -139,21 +139,24 @@ module step_unit
   // Stage 1: common exponent and alignment distances
   logic [3:0]       stage1_negative_min;
   logic [3:0]       stage1_negative_max;
-  logic [3:0][24:0] stage1_operand_min;
-  logic [3:0][24:0] stage1_operand_max;
+  logic [3:0][23:0] stage1_significand_min;
+  logic [3:0][23:0] stage1_significand_max;
   logic [3:0][4:0]  stage1_distance_min;
   logic [3:0][4:0]  stage1_distance_max;
   logic [3:0][7:0]  stage1_exponent;
   logic [3:0][4:0]  stage1_width;
 
   // Ranges hold replaced values, so a zero exponent is a zero value
-  function automatic logic [24:0] operand(input logic [31:0] value);
-    logic [23:0] significand;
+  function automatic logic [23:0] significand(input logic [31:0] value);
     significand = (value[30:23] == 8'd0) ? 24'd0 : {1'b1, value[22:0]};
-    if (value[31]) begin
-      operand = {significand - 24'd1, 1'b1};
+  endfunction
+
+  // Double the significand, less one ulp when negative, for the floor
+  function automatic logic [24:0] operand(input logic negative, input logic [23:0] value);
+    if (negative) begin
+      operand = {value - 24'd1, 1'b1};
     end else begin
-      operand = {significand, 1'b0};
+      operand = {value, 1'b0};
     end
   endfunction
 
@@ -169,8 +172,8 @@ module step_unit
       max_over_min = {1'b0, high[30:23]} - {1'b0, low[30:23]};
       stage1_negative_min[i] <= low[31];
       stage1_negative_max[i] <= high[31];
-      stage1_operand_min[i] <= operand(low);
-      stage1_operand_max[i] <= operand(high);
+      stage1_significand_min[i] <= significand(low);
+      stage1_significand_max[i] <= significand(high);
       stage1_width[i] <= group_width[i];
       if (min_over_max[8]) begin
         stage1_exponent[i] <= high[30:23];
@@ -196,8 +199,8 @@ module step_unit
     for (int i = 0; i < 4; i++) begin
       stage2_negative_min[i] <= stage1_negative_min[i];
       stage2_negative_max[i] <= stage1_negative_max[i];
-      stage2_aligned_min[i] <= stage1_operand_min[i] >> stage1_distance_min[i];
-      stage2_aligned_max[i] <= stage1_operand_max[i] >> stage1_distance_max[i];
+      stage2_aligned_min[i] <= operand(stage1_negative_min[i], stage1_significand_min[i]) >> stage1_distance_min[i];
+      stage2_aligned_max[i] <= operand(stage1_negative_max[i], stage1_significand_max[i]) >> stage1_distance_max[i];
       stage2_exponent[i] <= stage1_exponent[i];
       stage2_width[i] <= stage1_width[i];
     end
