@@ -38,6 +38,7 @@ module pbc_tb;
   localparam logic [7:0] OP_PRESSURE = 8'h30;
   localparam logic [7:0] OP_DESCRIPTOR_HOLD = 8'h31;
   localparam logic [7:0] OP_CHECKS = 8'h32;
+  localparam logic [7:0] OP_WRITE_HOLD = 8'h33;
   localparam logic [7:0] OP_SEGMENT_BURSTS = 8'h40;
   localparam logic [7:0] OP_SEGMENT_BEATS = 8'h41;
   localparam logic [7:0] OP_SEGMENT_DESCRIPTORS = 8'h42;
@@ -213,6 +214,8 @@ module pbc_tb;
   logic [3:0]  response_delay = 4'd0;
   logic [3:0]  descriptor_stall = 4'd0;
   logic        descriptor_hold = 1'b0;
+  logic        data_hold = 1'b0;
+  logic        address_hold = 1'b0;
 
   function automatic logic [31:0] shuffle(input logic [31:0] state);
     logic [31:0] value;
@@ -388,7 +391,7 @@ module pbc_tb;
         end
         address_pointer <= address_pointer + 1;
       end
-      axi_awready <= !stall_draw(random_state, address_stall);
+      axi_awready <= !address_hold && !stall_draw(random_state, address_stall);
     end
   end
 
@@ -474,7 +477,7 @@ module pbc_tb;
           data_offset <= data_offset + 1;
         end
       end
-      axi_wready <= !stall_draw(random_state, data_stall);
+      axi_wready <= !data_hold && !stall_draw(random_state, data_stall);
     end
   end
 
@@ -1133,6 +1136,10 @@ module pbc_tb;
         OP_CHECKS: begin
           deadline_checks = command[0];
           bready_checks = command[1];
+        end
+        OP_WRITE_HOLD: begin
+          data_hold = command[0];
+          address_hold = command[1];
         end
         OP_SEGMENT_BURSTS: begin
           next_burst_start = int'(command[23:0]);

@@ -45,6 +45,7 @@ OP_MEASURE = 0x2B
 OP_PRESSURE = 0x30
 OP_DESCRIPTOR_HOLD = 0x31
 OP_CHECKS = 0x32
+OP_WRITE_HOLD = 0x33
 OP_SEGMENT_BURSTS = 0x40
 OP_SEGMENT_BEATS = 0x41
 OP_SEGMENT_DESCRIPTORS = 0x42
@@ -81,6 +82,7 @@ class Case:
         self.deferred = []
         self.segments = []
         self.cycles = 0
+        self.reset_blocks = 0
 
     # Command words
 
@@ -105,6 +107,9 @@ class Case:
         self.emit(OP_PRESSURE, seed | vertex << 32 | address << 36 | data << 40
                   | response << 44 | descriptor << 48)
 
+    def write_hold(self, data=False, address=False):
+        self.emit(OP_WRITE_HOLD, int(data) | int(address) << 1)
+
     # Segments and resets
 
     def open_segment(self):
@@ -122,6 +127,7 @@ class Case:
         self.open_segment()
         self.emit(OP_CORE_RESET, length | int(check) << 32 | anchor << 33 | offset << 36)
         self.model.core_reset()
+        self.reset_blocks = len(self.model.blocks)
         self.cycles += length + offset
 
     def ring_reset(self, length=RING_RESET_CYCLES, in_flight=True):
@@ -143,6 +149,7 @@ class Case:
         self.emit(OP_BOTH_RESET, core | ring << 32 | int(check) << 48)
         self.model.ring_reset()
         self.model.core_reset()
+        self.reset_blocks = len(self.model.blocks)
         self.cycles += max(core, 10 * ring)
         self.first_access()
 
@@ -211,6 +218,11 @@ class Case:
         self.write(model.REG_COMMIT, 1 | int(restart) << 1 | extra)
         if wait:
             self.wait_copy()
+
+    def next_half(self):
+        """Staged half of the open or next block, counted from the last core reset."""
+        closed = len(self.model.blocks) - self.reset_blocks - (0 if self.model.block is None else 1)
+        return closed % 2
 
     def wait_copy(self):
         self.poll_status(self.model.registers.sequence << 20 | 1 << 18, 0xFF << 20 | 1 << 18)
@@ -394,6 +406,19 @@ def grid_mesh(case, first_index, columns, rows, last=False):
     return first_index + (rows + 1) * (columns + 1)
 
 
+def longest_block(case, first_index):
+    """128 vertices and 256 triangles: 125 shared vertices, then three new ones."""
+    pool = [scene_vertex(case.random, first_index + number) for number in range(125)]
+    order = list(range(125)) + [case.random.randrange(125)]
+    triangles = [order[3 * n:3 * n + 3] for n in range(42)]
+    while len(triangles) < 255:
+        triangles.append([case.random.randrange(125) for _ in range(3)])
+    for triangle in triangles:
+        case.triangle([pool[item] for item in triangle])
+    case.triangle([scene_vertex(case.random, first_index + 125 + corner) for corner in range(3)])
+    return first_index + 128
+
+
 WORKLOAD_WIDTHS = [16, 16, 16, 12, 12, 12, 10, 10, 8, 8, 8, 8, 14, 14, 14, 14, 6, 6, 6, 6]
 
 
@@ -425,14 +450,7 @@ def run_mesh():
 
     # Triangle limit and vertex limit together: the longest block
     case.say("block of 128 vertices and 256 triangles")
-    pool = [scene_vertex(case.random, 5000 + number) for number in range(125)]
-    order = list(range(125)) + [case.random.randrange(125)]
-    triangles = [order[3 * n:3 * n + 3] for n in range(42)]
-    while len(triangles) < 255:
-        triangles.append([case.random.randrange(125) for _ in range(3)])
-    for triangle in triangles:
-        case.triangle([pool[item] for item in triangle])
-    case.triangle([scene_vertex(case.random, 5125 + corner) for corner in range(3)])
+    longest_block(case, 5000)
     case.send()
 
     # Repeated indices with other attributes: the first copy is stored
@@ -475,6 +493,29 @@ def run_mesh():
         if number % 7 == 3:
             items[2] = items[0]
         case.triangle(items, last=(number == 37))
+    case.quiesce()
+    case.program(vertex_limit=128)
+    case.commit()
+
+    # Hold the write data once the short block has entered the drain, so that
+    # no staged half is free while the next draw waits
+    index = 11000
+    for half in (0, 1):
+        case.say("one-triangle block behind the longest, write data held, long block in half %d" % half)
+        if case.next_half() != half:
+            index = unique_triangles(case, index, 1, last=True)
+        index = longest_block(case, index)
+        longest = case.model.blocks[-1]
+        index = unique_triangles(case, index, 1, last=True)
+        case.send()
+        case.emit(OP_WAIT_BEATS, longest.first_beat + 4 + longest.record_beats() + 3)
+        case.write_hold(data=True)
+        index = unique_triangles(case, index, 20, last=True)
+        case.send()
+        case.wait_cycles(4)
+        case.emit(OP_STALL, 150)
+        case.write_hold()
+        case.quiesce()
     case.finish()
     return case
 
@@ -538,6 +579,15 @@ def limit_stream(case, index, blocks):
     return index
 
 
+def assert_governed(blocks, widths, normal_width, triangles):
+    """Stop unless the blocks took the given widths and closed after the given triangle counts."""
+    if [block.triangle_count for block in blocks] != triangles:
+        raise RuntimeError("blocks hold %s triangles" % [block.triangle_count for block in blocks])
+    for block in blocks:
+        if block.widths != [model.clamp(width, 0, 16) for width in widths] or block.normal_width != normal_width:
+            raise RuntimeError("block %d took other widths" % block.number)
+
+
 def run_limits():
     case = Case("limits", 14)
     small = [4, 3, 2, 1, 0, 5, 6, 2, 0, 0, 1, 1, 3, 3, 3, 3, 0, 0, 8, 0]
@@ -599,6 +649,23 @@ def run_limits():
         for number in range(0, len(items), 3):
             case.triangle(items[number:number + 3], last=(number == len(items) - 3))
         case.send()
+
+    # Widths and limits of a commit made while idle, from the first block on
+    case.say("commit while idle governs every block of the next draw")
+    case.quiesce()
+    fresh = [3, 0, 7, 16, 1, 9, 2, 5, 12, 4, 6, 8, 10, 11, 13, 14, 15, 2, 3, 4]
+    case.program(widths=fresh, normal_width=7, vertex_limit=8, triangle_limit=3)
+    case.commit()
+    first = len(case.model.blocks)
+    pool = [scene_vertex(case.random, 70000 + number) for number in range(4)]
+    for number in range(4):
+        case.triangle([pool[(number + corner) % 4] for corner in range(3)])
+    index = unique_triangles(case, index, 5, last=True)
+    assert_governed(case.model.blocks[first:], fresh, 7, [3, 2, 2, 2])
+    case.quiesce()
+    case.program(widths=small, normal_width=4, block_limits=0x01000080)
+    case.commit()
+    index = unique_triangles(case, index, 2, last=True)
     case.finish()
     return case
 
@@ -620,6 +687,27 @@ def special_vertex(case, index, column):
         words.append(SPECIAL_WORDS[pick] if case.random.random() < 0.7 else F(case.random.uniform(-8.0, 8.0)))
     normal = [case.random.choice(SPECIAL_WORDS + [F(case.random.uniform(-1.0, 1.0))] * 6) for _ in range(3)]
     return raw_vertex(index, words, normal)
+
+
+EXACT_WORDS = [0x3F7FF000, 0x3F7FFFFF, 0x3F800000]
+
+
+def assert_exact(block, step):
+    """Stop unless every stored component of the block decodes to its input."""
+    beats = model.pack_block(block)
+    header = model.decode_header(beats)
+    records = 0
+    for number, beat in enumerate(beats[model.HEADER_BEATS:model.HEADER_BEATS + block.record_beats()]):
+        records |= beat << (model.BEAT_BITS * number)
+    for slot, record in enumerate(block.records):
+        value = records >> (slot * block.record_length())
+        for component, width in enumerate(block.widths):
+            q = value & ((1 << width) - 1)
+            value >>= width
+            decoded = model.float_of_bits(header["base"][component]) + q * 2.0 ** header["step"][component]
+            if header["step"][component] != step or decoded != model.float_of_bits(record[1 + component]):
+                raise RuntimeError("slot %d component %d: step 2^%d, decoded %r" % (
+                    slot, component, header["step"][component], decoded))
 
 
 def run_special():
@@ -726,6 +814,35 @@ def run_special():
             case.vertex(raw_vertex(500 + number, words, [F(x), F(y), F(z)]), last=(number == 11))
         case.send()
 
+    # One normal component 14 to 26 binades below the others
+    case.say("small normal components at every alignment distance")
+    for normal_width in (16, 10):
+        case.quiesce(status=False)
+        case.program(widths=[2] * 20, normal_width=normal_width)
+        case.commit()
+        number = 0
+        for gap in range(14, 27):
+            for small in range(3):
+                normal = [0.5, 0.5, 0.5]
+                normal[small] = 0.5 * 2.0 ** -gap
+                signs = case.random.randrange(8)
+                normal = [-value if signs >> axis & 1 else value for axis, value in enumerate(normal)]
+                words = [F(case.random.uniform(-1.0, 1.0)) for _ in range(20)]
+                case.vertex(raw_vertex(1000 + number, words, [F(value) for value in normal]), last=(number == 38))
+                number += 1
+        case.send()
+
+    # Values one unit of the finest step apart, stored exactly
+    case.say("1-2^-12, 1-2^-24 and 1.0 at width 16 in a whole block")
+    case.quiesce(status=False)
+    case.program(widths=[16] * 20, normal_width=16)
+    case.commit()
+    for number in range(9):
+        words = [EXACT_WORDS[(number + component) % 3] for component in range(20)]
+        case.vertex(raw_vertex(1100 + number, words, [F(0.6), F(-0.3), F(0.7)]), last=(number == 8))
+    assert_exact(case.model.blocks[-1], -27)
+    case.send()
+
     # Error responses
     case.say("write errors: SLVERR, DECERR and EXOKAY")
     case.quiesce()
@@ -817,6 +934,27 @@ def run_overflow():
     case.commit()
     index = unique_triangles(case, index, 10, last=True)
     case.quiesce()
+
+    # Width-only commits while a block waits on the write port
+    for hold, channel in ((1, "data"), (2, "address")):
+        case.say("width-only commit while a block waits on the write %s channel" % channel)
+        index = unique_triangles(case, index, 36, last=True)
+        written = case.model.blocks[-1]
+        following = len(case.vertices)
+        index = unique_triangles(case, index, 6, last=True)
+        queued = case.model.blocks[-1]
+        case.send()
+        case.emit(OP_WAIT_BEATS, written.first_beat + 3)
+        case.wait_vertices(following + 1)
+        case.write_hold(data=hold == 1, address=hold == 2)
+        case.program(widths=[5 + hold] + [6] * 19)
+        case.commit()
+        case.write_hold()
+        index = unique_triangles(case, index, 10, last=True)
+        case.quiesce()
+        if (queued.address != written.address + 32 * written.length()
+                or case.model.blocks[-1].address != queued.address + 32 * queued.length()):
+            raise RuntimeError("a width-only commit moved a block")
 
     # Overflow of a lone block, fixed by a larger limit
     case.say("lone block held, then a larger limit")
@@ -1008,6 +1146,37 @@ def run_resets():
         case.commit(restart=True)
         index = unique_triangles(case, index, 6, last=True)
         case.quiesce()
+
+    # Core reset in each cycle of a miss that evicts, then the same set again
+    case.say("core reset while a miss is looked up or written, then the same indices")
+    key = 0x5A5A0013
+    mates = [key + (number << 5) for number in range(1, 7)]
+    for delay in range(12):
+        for item in mates[:5] + [key]:
+            case.vertex(scene_vertex(case.random, item))
+        case.send()
+        case.wait_vertices(len(case.vertices) - 1)
+        case.wait_cycles(delay)
+        case.core_reset()
+        first = len(case.model.blocks)
+        order = [key, mates[0], key, mates[5], mates[1], key, mates[2], mates[3], mates[4], key, mates[0], mates[1]]
+        for number in range(0, len(order), 3):
+            case.triangle([scene_vertex(case.random, item) for item in order[number:number + 3]],
+                          last=(number == len(order) - 3))
+        if case.model.blocks[first].records[0][0] != key or case.model.blocks[first].vertex_count != 10:
+            raise RuntimeError("the block after the reset does not start with a miss of the key")
+        case.quiesce()
+
+    # Both resets, then a commit before the first draw
+    case.say("both resets, then widths and limits committed before the first draw")
+    case.both_reset(40, 8)
+    fresh = [16, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0, 16, 5, 5]
+    case.program(base=0x0F00000000, widths=fresh, normal_width=9, vertex_limit=7, triangle_limit=3)
+    case.commit(restart=True)
+    first = len(case.model.blocks)
+    index = unique_triangles(case, index, 5, last=True)
+    assert_governed(case.model.blocks[first:], fresh, 9, [2, 2, 1])
+    case.quiesce()
 
     # Resets of the ring alone at its minimum, then access at once
     case.say("ring reset alone, access in the first cycle after")

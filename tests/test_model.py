@@ -40,6 +40,29 @@ class WorkedCases(unittest.TestCase):
             q = model.quantize_component(word, result)
             self.assertEqual(model.dequantize(result, q), model.float_of_bits(word))
 
+    def test_exact_block(self):
+        case = WORKED["steps"][0]
+        values = [number(value) for value in case["values"]]
+        compactor = model.Compactor()
+        for vertex in range(9):
+            words = [vertex] + [values[(vertex + component) % 3] for component in range(model.COMPONENTS)]
+            words += [model.bits_of_float(value) for value in (0.6, -0.3, 0.7)]
+            compactor.vertex(words, vertex == 8)
+        block = compactor.blocks[0]
+        header = model.decode_header(compactor.beats)
+        self.assertEqual(header["base"], [number(case["base"])] * model.COMPONENTS)
+        self.assertEqual(header["step"], [case["step"]] * model.COMPONENTS)
+        records = 0
+        for beat, value in enumerate(compactor.beats[4:4 + block.record_beats()]):
+            records |= value << (model.BEAT_BITS * beat)
+        for slot, record in enumerate(block.records):
+            field = records >> (slot * block.record_length())
+            for component in range(model.COMPONENTS):
+                q = (field >> (16 * component)) & 0xFFFF
+                self.assertEqual(q, case["q"][values.index(record[1 + component])])
+                decoded = model.float_of_bits(header["base"][component]) + q * 2.0 ** header["step"][component]
+                self.assertEqual(decoded, model.float_of_bits(record[1 + component]))
+
     def test_special_values(self):
         for word, replaced in WORKED["special"]:
             self.assertEqual(model.replace_special(number(word)), number(replaced), word)
