@@ -25,3 +25,11 @@ model = ["macros/fakeram_32x46.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# Scan ports in function mode, where scan_en is held low and the chains
+# carry no data; they keep 40% of their chain clock's period each way.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]

@@ -1,0 +1,90 @@
+# Komarno-PBC build
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK = build/flow
+RESULTS = $(WORK)/results/asap7/pbc_top/base
+REPORTS = $(WORK)/reports/asap7/pbc_top/base
+
+# Repeat the platform's list of unused cells, which the command line replaces. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/pbc_top/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=8 "DONT_USE_CELLS=$(DONT_USE)"
+OPENROAD = openroad -no_init -threads 8 -exit
+
+RTL = $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+CONSTRAINTS = $(wildcard flow/pbc_top/*.sdc)
+SCRIPTS = flow/pbc_top/config.mk $(wildcard flow/lib/*.tcl flow/pbc_top/*.tcl)
+
+.PHONY: synth synth-units floorplan place check-place test-check-placed timing-place power-sources image-place
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(RTL) $(CONSTRAINTS) flow/pbc_top/config.mk
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# Cell count of each unit, from a hierarchical synthesis of its own
+synth-units: $(RTL)
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+		$(WORK)/results/asap7/pbc_top/units/1_2_yosys.v
+	awk '/^=== /{unit = $$2} / cells$$/{printf "%-24s %8d\n", unit, $$1}' \
+		$(WORK)/reports/asap7/pbc_top/units/synth_stat.txt | tee $(WORK)/reports/asap7/pbc_top/units/unit_cells.txt
+
+# Floorplan, macros, pins, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SCRIPTS)
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+# Global placement, scan stitching, repair and detailed placement
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(SCRIPTS)
+	$(ORFS) clean_place
+	$(ORFS) place
+
+# Constraints, legality and supplies of the placed design, then its floorplan and scan targets
+check-place: $(RESULTS)/3_place.odb
+	PBC_ODB=$(RESULTS)/3_place.odb PBC_MODE=func $(OPENROAD) scripts/check_flow.tcl
+	PBC_ODB=$(RESULTS)/3_place.odb PBC_MODE=shift $(OPENROAD) scripts/check_flow.tcl
+	$(OPENROAD) -python scripts/check_placed.py $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb flow/pbc_top/config.mk
+
+# Show that the placed-design check fails on two swapped south pins
+test-check-placed: $(RESULTS)/3_place.odb
+	mkdir -p $(WORK)/tests
+	$(OPENROAD) -python tests/cases/swap_pins.py $(RESULTS)/3_place.odb $(WORK)/tests/swapped_pins.odb
+	! $(OPENROAD) -python scripts/check_placed.py $(RESULTS)/2_floorplan.odb $(WORK)/tests/swapped_pins.odb \
+		flow/pbc_top/config.mk > $(WORK)/tests/swapped_pins.log
+	grep -q "FAIL: vtx_data\[0\] is not west of vtx_data\[1\]" $(WORK)/tests/swapped_pins.log
+	@echo "The check failed on the swapped pins, as it must"
+
+# Slow-corner timing of the placed design
+timing-place: $(RESULTS)/3_place.odb
+	PBC_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/report_timing.tcl | tee $(REPORTS)/timing_place.txt
+
+# Feed points for the static drop, as signoff's [power] sources
+power-sources: $(RESULTS)/2_floorplan.odb
+	PBC_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl | grep '^sources' > $(REPORTS)/power_sources.toml
+	@echo "Feed points written to $(REPORTS)/power_sources.toml"
+
+# Picture of the placed design
+image-place: $(RESULTS)/3_place.odb
+	mkdir -p build/flow_pics
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+
+# Later stages, straight from the flow
+orfs-%:
+	$(ORFS) $*
+
+# Reference model tests, and the committed cases against fresh ones
+.PHONY: cases check-cases ci
+cases:
+	python3 tests/gen_cases.py
+
+check-cases:
+	python3 tests/test_model.py
+	python3 tests/gen_cases.py --check
+
+# The test command of CI
+ci:
+	scripts/ci.sh

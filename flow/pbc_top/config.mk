@@ -1,0 +1,57 @@
+# Komarno-PBC flow settings
+
+# Design
+export PLATFORM        = asap7
+export DESIGN_NAME     = pbc_top
+export DESIGN_NICKNAME = pbc_top
+export VERILOG_FILES  ?= $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# Constraints. Sign-off holds scan_en by case analysis, but the flow leaves it free so that hold repair
+# also covers the shift paths.
+export SDC_FILE         = flow/pbc_top/func.sdc
+export PBC_SDC_FILE     = flow/pbc_top/func.sdc
+export PBC_SCAN_EN_FREE = 1
+
+# Macros
+export PBC_MACROS      = fakeram7_64x256 fakeram_32x46 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(PBC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(PBC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries and corners. The platform's default corner is the fast one.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis. The RTL imports a package, which only the slang front end reads.
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# Floorplan. The stock outline is a first estimate, which floorplan.tcl replaces once the flops are
+# scan twins. PBC_DIE_WIDTH fixes the outline at RTL freeze.
+export CORE_UTILIZATION   = 54
+export CORE_ASPECT_RATIO  = 0.5
+export PBC_UTILIZATION    = 54
+export PBC_MACRO_HALO     = 2
+export MACRO_ROWS_HALO_X  = $(PBC_MACRO_HALO)
+export MACRO_ROWS_HALO_Y  = $(PBC_MACRO_HALO)
+export POST_FLOORPLAN_TCL = flow/pbc_top/floorplan.tcl
+export IO_CONSTRAINTS     = flow/pbc_top/pins.tcl
+export PDN_TCL            = flow/pbc_top/pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/pbc_top/scan.tcl
+export POST_DETAIL_PLACE_TCL = flow/pbc_top/place.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Clock tree. Timing is repaired in clock.tcl, after the constraints are read against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/pbc_top/clock.tcl

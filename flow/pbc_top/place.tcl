@@ -1,0 +1,4 @@
+# Placement follow-up
+
+# Connect the supplies of the cells that repair added
+global_connect
