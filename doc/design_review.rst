@@ -37,7 +37,7 @@ fixes are part of Specification and Interface.
      - The tracker holds a closed block's ranges until the lanes finish the
        block before, and each block keeps its own limits and widths (taken as
        in S3).
-     - ``limits``, a short block closing while the one before drains, and a
+     - ``ring``, a short block closing while the one before drains, and a
        width commit during a block
    * - R3
      - The normal read-ahead overwrites the beat-2 read register
@@ -82,8 +82,8 @@ fixes are part of Specification and Interface.
      - ``rst_n`` stays low for at least 40 ``clk`` cycles, a side waits for
        the acknowledge to fall before its first request, and the held transfer
        word is not reset.
-     - ``reset_core`` and ``reset_sweep``, a core reset in each cycle of a
-       status and a configuration transfer, at the minimum length
+     - ``sweep_config`` and ``sweep_status``, a core reset in each cycle of
+       a configuration and a status transfer, at the minimum length
    * - R8
      - Handshake outputs stay valid for three cycles after the reset pin falls
      - Behind a synchronous reset and two plain flops, the valid outputs and
@@ -92,8 +92,8 @@ fixes are part of Specification and Interface.
      - Moderate
      - Reset synchronizers assert at once and release on the clock, and their
        output gates the handshake outputs.
-     - ``reset_core`` and ``reset_ring``, each reset in mid-traffic with the
-       outputs checked in the same cycle
+     - ``resets``, each reset in mid-traffic with the outputs checked in the
+       same cycle
    * - R9
      - No mode covers capture timing between the two clocks
      - In capture both clocks run from the tester, while ``func`` times the
@@ -110,8 +110,8 @@ fixes are part of Specification and Interface.
      - Moderate
      - The gate wrapper opens the gate while its domain is in reset, and
        valid bits are never gated.
-     - ``reset_core``, a core reset in mid-drain and then a new block, and
-       ``reset_sweep`` on the netlist from random start states
+     - ``resets``, a core reset in mid-drain and then a new block. The
+       gate-level runs from random start states have not been run yet.
    * - R11
      - Hold binds at the SRAM inputs, with no room reserved for it
      - Each input needs 63 ps at the fast corner and a scan flop gives about
@@ -170,7 +170,7 @@ fixes are part of Specification and Interface.
        neighbours' order, so each bus would cross itself at the boundary.
      - Serious
      - Every bus has bit 0 at its west end and ascends eastward.
-     - ``scripts/check_placed``, pin order and sides
+     - ``scripts/check_placed.py``, pin order and sides
    * - S3
      - A commit made while the core is idle misses the next draw's first
        block
@@ -189,8 +189,10 @@ fixes are part of Specification and Interface.
      - Serious
      - The two transfer words of the crossing are ungated registers with an
        enable multiplexer, kept off the clock gates.
-     - ``reset_sweep``, each reset in each cycle of a transfer between the
-       clocks
+     - ``sweep_config`` and ``sweep_status``, a reset in each cycle of a
+       transfer between the clocks. These show a word that changes, not a
+       mixed capture, which needs a structural check that does not exist
+       yet.
    * - S5
      - The step never goes below one unit of the larger magnitude
      - The fixed-point unit was the unit in the last place of the larger
@@ -199,8 +201,8 @@ fixes are part of Specification and Interface.
      - Moderate
      - The fixed-point unit is one bit below that unit, and the lanes shift
        left as well as right (Interface, Ranges and step).
-     - ``limits`` and ``workload``, ranges narrower than the width, compared
-       with the model
+     - ``special``, a block of 1-2^-12, 1-2^-24 and 1.0 at width 16 stored
+       exactly at a step of 2^-27, compared with the model
 
 The same cases confirmed the macro area and the outline, the cluster sizes,
 the south pin pitch, the SRAM read path, the header deadline, the slot range,

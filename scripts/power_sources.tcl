@@ -18,7 +18,7 @@ foreach name {VDD VSS} {
   }
   set points {}
   foreach x [lsort -real -unique $xs] {
-    for {set y [expr {[$core yMin] / $unit + $pitch / 2}]} {$y < [$core yMax] / $unit} {set y [expr {$y + $pitch}]} {
+    for {set y [expr {double([$core yMin]) / $unit + $pitch / 2}]} {$y < double([$core yMax]) / $unit} {set y [expr {$y + $pitch}]} {
       lappend points [format {["M9", %.3f, %.3f]} $x $y]
     }
   }

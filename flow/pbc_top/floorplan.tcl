@@ -115,6 +115,7 @@ foreach macro $macros {
   odb::dbBox_create $macro $keep $keep $keep $keep
 }
 
+# Report the macros
 foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
   puts "Floorplan: [macro_box $macro]"
 }
