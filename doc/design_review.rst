@@ -53,7 +53,8 @@ fixes are part of Specification and Interface.
        Dropping valid every other cycle instead halves the write rate.
      - Moderate
      - Each incoming ready enables its channel's output register directly.
-       ``vtx_ready`` is a register with a two-entry skid buffer.
+       ``vtx_ready`` is a register computed from the next state, so it needs
+       no skid buffer behind it.
      - ``backpressure``, random ready patterns on every port with a protocol
        checker
    * - R5

@@ -543,7 +543,8 @@ address is the byte address of the last beat that may be written.
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Ring writes go to working registers. A write of COMMIT with bit 0 set copies
+Ring writes go to working registers. A write of COMMIT with bit 1 set and
+bit 0 clear does nothing. A write of COMMIT with bit 0 set copies
 them to the committed copy, increments the 8-bit commit sequence, and sends
 the copy to the core. The sequence is 0 after a ring reset. Bit 1 of the same
 write marks the copy as a restart, and that mark stays set until a copy that
@@ -582,7 +583,9 @@ and release on their own clock.
      - Returns every ring register, the committed copy and the commit sequence
        to their reset values. The core keeps running on the copy it holds, and
        the ring sends nothing until the next commit or until the core asks.
-       ``ring_out_valid`` falls in the same cycle as ``ring_rst_n``.
+       ``ring_out_valid`` falls in the same cycle as ``ring_rst_n``. A flit
+       that arrives in the first two ``ring_clk`` cycles after the release
+       is dropped, because the reset synchronizer has not released yet.
 
 The minimum lengths let the other side of each crossing see the handshake that
 was in flight fall before a new one can start. No port accepts a transfer while

@@ -21,9 +21,12 @@ A vertex is three 256-bit beats, 24 words of 32 bits (Interface, Vertex
 stream). Words 1 to 20 are the 20 quantized components and words 21 to 23 the
 normal. Every three consecutive vertices form a triangle.
 
-#. Ingest takes each beat into a register with a two-entry skid buffer, counts
-   beats within a vertex and triangles within a block, and looks the index up
-   in the dedupe table on beat 0.
+#. Ingest takes each beat into a register, counts beats within a vertex and
+   triangles within a block, and looks the index up in the dedupe table on
+   beat 0. ``vtx_ready`` is a register computed from the next state, so it
+   falls in the cycle after any beat that may close a block and no beat is
+   ever accepted that would have to wait. The plan's two-entry skid buffer
+   behind it is therefore left out.
 #. The dedupe table has four ways of 32 sets, one 32x46 SRAM per way. The set
    is index bits 4 to 0, and an entry holds the 27-bit tag and the 7-bit local
    slot. The valid bits are flip-flops and are cleared in the cycle a block
