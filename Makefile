@@ -88,3 +88,16 @@ check-cases:
 # The test command of CI
 ci:
 	scripts/ci.sh
+
+# Transfer words of the clock crossing stay off the clock gates
+.PHONY: check-transfer-words test-check-transfer-words
+check-transfer-words: $(RESULTS)/1_synth.odb
+	python3 scripts/check_transfer_words.py $(RESULTS)/1_2_yosys.v
+
+# Show that the check fails with one configuration word flop behind a gate
+test-check-transfer-words: $(RESULTS)/1_synth.odb
+	mkdir -p $(WORK)/tests
+	python3 tests/cases/gate_transfer_word.py $(RESULTS)/1_2_yosys.v $(WORK)/tests/gated_word.v
+	! python3 scripts/check_transfer_words.py $(WORK)/tests/gated_word.v > $(WORK)/tests/gated_word.log
+	grep -q "FAIL: u_cfg_sync.config_word" $(WORK)/tests/gated_word.log
+	@echo "The check failed on the gated transfer word, as it must"

@@ -190,10 +190,11 @@ fixes are part of Specification and Interface.
      - Serious
      - The two transfer words of the crossing are ungated registers with an
        enable multiplexer, kept off the clock gates.
-     - ``sweep_config`` and ``sweep_status``, a reset in each cycle of a
-       transfer between the clocks. These show a word that changes, not a
-       mixed capture, which needs a structural check that does not exist
-       yet.
+     - ``scripts/check_transfer_words.py`` on the synthesized netlist: every
+       flop of both words is clocked straight from its clock port. The
+       ``sweep_config`` and ``sweep_status`` runs add a reset in each cycle
+       of a transfer, which shows a word that changes but not a mixed
+       capture.
    * - S5
      - The step never goes below one unit of the larger magnitude
      - The fixed-point unit was the unit in the last place of the larger

@@ -31,6 +31,8 @@ step place make place
 step placed-checks make check-place
 step early signoff run signoff/pbc_top.toml --early "$placed" --out build/signoff/ci_early
 step floorplan-self-test make test-check-placed
+step transfer-words make check-transfer-words
+step transfer-words-self-test make test-check-transfer-words
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
