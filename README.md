@@ -84,7 +84,11 @@ takes the design through synthesis, floorplan and placement, checks the placed
 database for unconstrained endpoints, unmatched constraints, illegal macros
 and unconnected supplies, runs `signoff run --early` on it, and holds it to the
 floorplan and scan targets with `scripts/check_placed.py`, which is shown to
-fail on a database with two south pins swapped.
+fail on a database with two south pins swapped. Last, it checks that the
+transfer words of the clock crossing are clocked straight from their ports
+(`scripts/check_transfer_words.py`), which is shown to fail on a netlist with
+one of those flops moved behind a clock gate. The closing line counts the
+steps that passed and failed.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cases`
 (regenerates `tests/cases` from the reference model) and `make synth-units`
