@@ -12,36 +12,73 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 OPENROAD = openroad -no_init -threads 8 -exit
 
 RTL = $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-CONSTRAINTS = $(wildcard flow/pbc_top/*.sdc)
-SCRIPTS = flow/pbc_top/config.mk $(wildcard flow/lib/*.tcl flow/pbc_top/*.tcl)
 
-.PHONY: synth synth-units floorplan place check-place test-check-placed timing-place power-sources image-place
+# Each stage runs again when the content of its own inputs changes (scripts/stamp.sh), not their dates. The
+# floorplan scripts call nothing in flow/lib/clock.tcl, which only the clock stage uses.
+STAMPS = build/stamps
+SYNTH_IN = $(RTL) design.json flow/pbc_top/config.mk $(wildcard flow/pbc_top/*.sdc)
+FLOORPLAN_IN = flow/pbc_top/config.mk $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl)) flow/pbc_top/setup.tcl flow/pbc_top/floorplan.tcl \
+	flow/pbc_top/pins.tcl flow/pbc_top/pdn.tcl
+PLACE_IN = flow/pbc_top/config.mk flow/lib/scan.tcl flow/pbc_top/scan.tcl flow/pbc_top/place.tcl
+CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl
+ROUTE_IN = flow/pbc_top/backend.mk
+FINAL_IN = flow/pbc_top/backend.mk flow/pbc_top/final.tcl
+
+.PHONY: FORCE synth synth-units floorplan place cts grt route final check-place test-check-placed timing-place \
+	power-sources
+FORCE:
+$(STAMPS)/%.sha: FORCE
+	@scripts/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_IN)
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(RTL) $(CONSTRAINTS) flow/pbc_top/config.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-# Cell count of each unit, from a hierarchical synthesis of its own
-synth-units: $(RTL)
-	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth
-	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
-		$(WORK)/results/asap7/pbc_top/units/1_2_yosys.v
-	awk '/^=== /{unit = $$2} / cells$$/{printf "%-24s %8d\n", unit, $$1}' \
-		$(WORK)/reports/asap7/pbc_top/units/synth_stat.txt | tee $(WORK)/reports/asap7/pbc_top/units/unit_cells.txt
-
 # Floorplan, macros, pins, taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
 # Global placement, scan stitching, repair and detailed placement
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(SCRIPTS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) place
+
+# Clock structure, tree, SRAM taps and timing repair against the tree
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+# Global routing with repair and antenna repair, judged before detailed routing starts
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) grt
+
+# Detailed routing and filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) route
+
+# Fill, final database, GDS and the flow's own reports
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
+# Cell count of each unit, from a hierarchical synthesis of its own
+synth-units: $(STAMPS)/synth.sha
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+		$(WORK)/results/asap7/pbc_top/units/1_2_yosys.v
+	awk '/^=== /{unit = $$2} / cells$$/{printf "%-24s %8d\n", unit, $$1}' \
+		$(WORK)/reports/asap7/pbc_top/units/synth_stat.txt | tee $(WORK)/reports/asap7/pbc_top/units/unit_cells.txt
 
 # Constraints, legality and supplies of the placed design, then its floorplan and scan targets
 check-place: $(RESULTS)/3_place.odb
@@ -67,10 +104,11 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	PBC_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl | grep '^sources' > $(REPORTS)/power_sources.toml
 	@echo "Feed points written to $(REPORTS)/power_sources.toml"
 
-# Picture of the placed design
-image-place: $(RESULTS)/3_place.odb
+# Pictures of the placed, clocked and routed design
+image-%: $(RESULTS)/%.odb
 	mkdir -p build/flow_pics
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+	PBC_ODB=$< PBC_IMAGE=build/flow_pics/pbc_top_$*.png PBC_CLOCK_IMAGE=build/flow_pics/pbc_top_$*_clock.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
 
 # Later stages, straight from the flow
 orfs-%:
@@ -101,3 +139,28 @@ test-check-transfer-words: $(RESULTS)/1_synth.odb
 	! python3 scripts/check_transfer_words.py $(WORK)/tests/gated_word.v > $(WORK)/tests/gated_word.log
 	grep -q "FAIL: u_cfg_sync.config_word" $(WORK)/tests/gated_word.log
 	@echo "The check failed on the gated transfer word, as it must"
+
+# Design targets that sign-off does not report
+MEASURE = build/measure
+ODB ?= $(RESULTS)/6_final.odb
+FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
+CTS_ODB ?= $(RESULTS)/4_cts.odb
+BENCH_LOG ?= $(MEASURE)/signoff_bench/bench/run.test=workload.log
+CORNERS ?= SS FF TT
+PARASITICS ?= auto
+BENCH_IN = design.json signoff/pbc_top.toml signoff/pbc_top.limits.toml $(RTL) \
+	$(wildcard tb/*.sv macros/*.sv tests/cases/*/*.hex)
+
+.PHONY: measure test-measure
+measure: $(MEASURE)/signoff_bench/report.json
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/measure_targets.py --odb $(ODB) --floorplan $(FLOORPLAN_ODB) \
+		--bench-log '$(BENCH_LOG)' --corners '$(CORNERS)' --parasitics $(PARASITICS) --out $(MEASURE)/targets.txt
+
+# Workload log of the bench, as signoff writes it
+$(MEASURE)/signoff_bench/report.json: $(BENCH_IN)
+	signoff run signoff/pbc_top.toml --only bench --out $(MEASURE)/signoff_bench
+
+# Show that each measurement fails on a bad input
+test-measure: $(MEASURE)/signoff_bench/report.json
+	FLOW_HOME=$(FLOW_HOME) scripts/test_measure_targets.sh $(FLOORPLAN_ODB) $(CTS_ODB) '$(BENCH_LOG)' \
+		$(MEASURE)/tests

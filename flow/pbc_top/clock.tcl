@@ -1,12 +1,128 @@
-# Clock tree follow-up
+# Clock tree follow-up: SRAM taps, constraints against the tree, timing repair
 
 source flow/pbc_top/setup.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The registers' arrivals below the tree, at the worst loaded corner
+lassign [register_arrivals_ps clk] mean least most
+puts [format "Clock: clk registers arrive at %.1f ps mean, %.1f to %.1f ps" $mean $least $most]
+
+# Each SRAM group hangs from the spine through a tap: a chain of buffers from the spine, down its channel, to
+# a driver at the group's clock pins. The plan clocks the SRAMs about 40 ps ahead of the registers, which
+# covers most of the hold needed at their inputs. Chains are lengthened or shortened a stage at a time until
+# every tap arrives within 8 ps of that target.
+set early 40.0
+set tolerance 8.0
+set target [expr {$mean - $early}]
+set spine [$block findNet clk_spine]
+
+set groups {}
+set channel_of {}
+foreach iterm $::pbc_sram_clock_pins {
+  set macro [$iterm getInst]
+  switch [[$macro getMaster] getName] {
+    fakeram7_64x256 { set group "stage[name_index $macro g_beat]"; set beat [name_index $macro g_beat] }
+    fakeram_32x46 { set group dedupe; set beat 0 }
+    fakeregfile_128x64 { set group index; set beat 2 }
+  }
+  dict lappend groups $group $iterm
+  dict set channel_of $group $beat
+}
+
+# Place a chain evenly from its head in the channel, at the spine's height, to the group's pins
+proc place_chain {stages head pins} {
+  lassign $head x0 y0
+  lassign [pins_centre $pins] x1 y1
+  set count [llength $stages]
+  for {set i 0} {$i < $count} {incr i} {
+    set f [expr {$count == 1 ? 1.0 : double($i) / ($count - 1)}]
+    place_near [lindex $stages $i] [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]
+  }
+}
+
+set chains {}
+set heads {}
+dict for {group pins} $groups {
+  lassign [staged_channel [dict get $channel_of $group]] x band_bottom spine_y
+  set driver [add_clock_buffer BUFx8_ASAP7_75t_L clk_tap_${group}_driver $spine clk_tap_$group 0 0]
+  set net [[$driver findITerm Y] getNet]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  dict set chains $group [list $driver]
+  dict set heads $group [list $x $spine_y]
+  place_chain [list $driver] [list $x $spine_y] $pins
+}
+
+# Lengthen or shorten each chain at its head. The stage delay estimate starts at 20 ps and follows each
+# chain's own measurements.
+set last {}
+set stage_of {}
+for {set round 0} {$round < 30} {incr round} {
+  estimate_parasitics -placement
+  set done 1
+  dict for {group pins} $groups {
+    set arrival [iterm_arrival_ps $pins]
+    set stages [dict get $chains $group]
+    if {[dict exists $last $group]} {
+      lassign [dict get $last $group] last_arrival last_count
+      if {[llength $stages] != $last_count} {
+        dict set stage_of $group [expr {max(5.0, ($arrival - $last_arrival) / ([llength $stages] - $last_count))}]
+      }
+    }
+    dict set last $group [list $arrival [llength $stages]]
+    set step [expr {[dict exists $stage_of $group] ? [dict get $stage_of $group] : 20.0}]
+    set change [expr {int(round(($target - $arrival) / $step))}]
+    if {abs($target - $arrival) <= $tolerance || $change == 0} continue
+    set done 0
+    if {$change > 0} {
+      for {set i 0} {$i < $change} {incr i} {
+        set head [lindex $stages 0]
+        set n [llength $stages]
+        set stage [add_clock_buffer BUFx4f_ASAP7_75t_L clk_tap_${group}_stage$n $spine clk_tap_${group}_$n 0 0]
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect [[$stage findITerm Y] getNet]
+        set stages [linsert $stages 0 $stage]
+      }
+    } else {
+      for {set i 0} {$i < -$change && [llength $stages] > 1} {incr i} {
+        set head [lindex $stages 0]
+        set next [lindex $stages 1]
+        set net [[$head findITerm Y] getNet]
+        [$next findITerm A] disconnect
+        [$next findITerm A] connect $spine
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $net
+        set stages [lrange $stages 1 end]
+      }
+    }
+    dict set chains $group $stages
+    place_chain $stages [dict get $heads $group] $pins
+  }
+  if {$done} break
+}
+if {!$done} {
+  puts "Clock: WARNING the SRAM taps did not settle within 30 rounds"
+}
+set_dont_touch [get_nets clk_tap_*]
+dict for {group pins} $groups {
+  puts [format "Clock: tap %-7s %2d stages, %d SRAM clock pins at %.1f ps (target %.1f)" $group \
+    [llength [dict get $chains $group]] [llength $pins] [iterm_arrival_ps $pins] $target]
+}
+
+# Legalize the taps, and connect their supplies
+detailed_placement
+global_connect
 
 # Read the constraints again now that the tree is built, so that the port budgets count from the
 # registers' mean clock arrival. The flow's own copy of the SDC has lost that reference.
 set ::clock_tree_built 1
 read_sdc $::env(PBC_SDC_FILE)
 estimate_parasitics -placement
+lassign [register_arrivals_ps clk] mean least most
+puts [format "Clock: after the taps, clk registers arrive at %.1f ps mean, %.1f to %.1f ps" $mean $least $most]
 
 # Repair setup and hold against the propagated tree
 repair_timing_helper

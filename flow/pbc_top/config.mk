@@ -31,7 +31,9 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 
 # Floorplan. The stock outline is a first estimate, which floorplan.tcl replaces once the flops are
-# scan twins. PBC_DIE_WIDTH fixes the outline at RTL freeze.
+# scan twins. The outline is fixed at RTL freeze: 54% of the frozen netlist's cells and macros (10,919 and
+# 19,507 um2) over the core gave a 2:1 die of 339.12 x 169.56 um.
+export PBC_DIE_WIDTH      = 339.12
 export CORE_UTILIZATION   = 54
 export CORE_ASPECT_RATIO  = 0.5
 export PBC_UTILIZATION    = 54
@@ -52,6 +54,5 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# Clock tree. Timing is repaired in clock.tcl, after the constraints are read against the tree.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/pbc_top/clock.tcl
+# Clock tree, routing and the final stage
+include flow/pbc_top/backend.mk

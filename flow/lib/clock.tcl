@@ -1,0 +1,105 @@
+# Clock structure helpers
+
+# Create a placed buffer that drives a new net from an existing one. Returns the instance.
+proc add_clock_buffer {master_name name in_net out_name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "Clock: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set out_net [odb::dbNet_create $block $out_name]
+  $out_net setSigType CLOCK
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  place_near $inst $x $y
+  return $inst
+}
+
+# Put an instance's centre at a point, clipped to the core. The detailed placer legalizes it later.
+proc place_near {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set left [expr {min(max([dbu $x] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set bottom [expr {min(max([dbu $y] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+}
+
+# Move every input pin of a net but the ones listed to another net
+proc move_loads {from_net to_net {keep {}}} {
+  foreach iterm [$from_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || $iterm in $keep} continue
+    $iterm disconnect
+    $iterm connect $to_net
+  }
+}
+
+# Centre of a list of instance pins, in microns
+proc pins_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Late clock arrival at a pin, in ps, at the worst loaded corner. The timer must be up to date.
+proc clock_arrival_ps {pin} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if {$path eq "NULL"} {
+    error "Clock: no arrival at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Mean, least and greatest late arrival over the register clock pins of a clock, in ps
+proc register_arrivals_ps {clock} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend times [clock_arrival_ps $pin]
+  }
+  if {$times eq {}} {
+    error "Clock: $clock reaches no register"
+  }
+  set sum 0.0
+  foreach time $times {
+    set sum [expr {$sum + $time}]
+  }
+  return [list [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Greatest late arrival over a list of instance pins (odb), in ps
+proc iterm_arrival_ps {iterms} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [clock_arrival_ps $pin])}]
+  }
+  return $worst
+}
+
+# Centre of the channel of a staged cluster and the band's bottom and middle, in microns, from the placed
+# SRAMs: the channel lies between the cluster's west (half 0) and east (half 1) columns.
+proc staged_channel {beat} {
+  set west -1e9
+  set east 1e9
+  set bottom 1e9
+  foreach macro [insts_of_master fakeram7_64x256] {
+    set box [$macro getBBox]
+    set bottom [expr {min($bottom, [um [$box yMin]])}]
+    if {[name_index $macro g_beat] != $beat} continue
+    if {[name_index $macro g_half] == 0} {
+      set west [expr {max($west, [um [$box xMax]])}]
+    } else {
+      set east [expr {min($east, [um [$box xMin]])}]
+    }
+  }
+  set top [um [[[ord::get_db_block] getCoreArea] yMax]]
+  return [list [expr {($west + $east) / 2}] $bottom [expr {($bottom + $top) / 2}]]
+}
