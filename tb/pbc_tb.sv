@@ -188,6 +188,7 @@ module pbc_tb;
   logic   deadline_checks = 1'b1;
   logic   bready_checks = 1'b1;
   int     blocks_timed = 0;
+  longint header_cycles_max = 0;
   int     ring_dropped = 0;
 
   // Segments of the expected streams
@@ -460,6 +461,7 @@ module pbc_tb;
             if (deadline_checks && !block[96] && !block[98] && vertex_in_segment[int'(block[95:72])]
                 && (!data_seen || last_data_cycle <= input_cycle) && last_stall_cycle < input_cycle) begin
               blocks_timed <= blocks_timed + 1;
+              if (cycle - input_cycle > header_cycles_max) header_cycles_max <= cycle - input_cycle;
               if (cycle - input_cycle > longint'(HEADER_DEADLINE)) begin
                 fail($sformatf("block %0d: first header beat %0d cycles after its last input beat, more than %0d",
                                block_number, cycle - input_cycle, HEADER_DEADLINE));
@@ -957,6 +959,7 @@ module pbc_tb;
       $display("FIGURE cycles_per_vertex %0.4f", per_vertex);
     end
     $display("FIGURE cycles %0d", cycle);
+    if (blocks_timed != 0) $display("FIGURE header_cycles_max %0d", header_cycles_max);
     if (finished) begin
       return;
     end
