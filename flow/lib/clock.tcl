@@ -47,13 +47,24 @@ proc pins_centre {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# Late clock arrival at a pin, in ps, at the worst loaded corner. The timer must be up to date.
+# Late clock arrival at a pin from the rising edge of its clock, in ps, at the worst loaded corner. The timer
+# must be up to date. The falling edge reaches the same pins and is left out.
 proc clock_arrival_ps {pin} {
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-  if {$path eq "NULL"} {
-    error "Clock: no arrival at [get_full_name $pin]"
+  set worst ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\(clock (prop|ideal)\)} [$path tag]] || ![regexp { \^ \(clock} [$path tag]]} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {$worst eq "" || $time > $worst} {
+      set worst $time
+    }
   }
-  return [expr {[$path arrival] * 1e12}]
+  $paths finish
+  if {$worst eq ""} {
+    error "Clock: no rising clock arrival at [get_full_name $pin]"
+  }
+  return $worst
 }
 
 # Mean, least and greatest late arrival over the register clock pins of a clock, in ps
@@ -102,4 +113,64 @@ proc staged_channel {beat} {
   }
   set top [um [[[ord::get_db_block] getCoreArea] yMax]]
   return [list [expr {($west + $east) / 2}] $bottom [expr {($bottom + $top) / 2}]]
+}
+
+# Split a list of instance pins into groups of at most a given size by halving the longer side, in place
+proc split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# Give a clock gate's registers to copies of the gate, each serving one local group, and place each gate at
+# its group's centre. Returns the number of copies made.
+proc clone_clock_gate {gate size} {
+  set block [ord::get_db_block]
+  set out [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_by_location $sinks $size]
+  place_near $gate {*}[pins_centre [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$out getName]_copy$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_near $copy {*}[pins_centre $group]
+  }
+  return $index
 }

@@ -14,6 +14,24 @@ set block [ord::get_db_block]
 # M5 with non-default rules, so estimate it on M5.
 set_wire_rc -clock -layer M5
 
+# Drive each gated branch from a stronger clock gate. The wrapper's ICGx1 takes about 90 ps at SS into the
+# root buffer of its branch, on top of the branch's own depth.
+set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates [insts_of_master ICGx1_ASAP7_75t_L]
+foreach gate $gates {
+  $gate swapMaster $strong
+}
+puts "Clock: [llength $gates] clock gates resized to ICGx4"
+
+# Copy each clock gate that serves more than 32 registers, so that each copy serves one local group of at
+# most 32. A gate over hundreds of registers otherwise gets a branch of three or four levels of its own
+# below the main tree, and the tree builder delays every other branch to match it.
+set copies 0
+foreach gate $gates {
+  incr copies [clone_clock_gate $gate 32]
+}
+puts "Clock: $copies clock gate copies added"
+
 # Take the SRAM clock pins off clk. The register files have a read and a write clock, so the 18 macros have
 # 20 clock pins.
 set clk_net [[$block findBTerm clk] getNet]
