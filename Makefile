@@ -16,11 +16,12 @@ RTL = $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(o
 # Each stage runs again when the content of its own inputs changes (scripts/stamp.sh), not their dates. The
 # floorplan scripts call nothing in flow/lib/clock.tcl, which only the clock stage uses.
 STAMPS = build/stamps
-SYNTH_IN = $(RTL) design.json flow/pbc_top/config.mk $(wildcard flow/pbc_top/*.sdc)
+SYNTH_IN = $(RTL) design.json flow/pbc_top/config.mk flow/pbc_top/func.sdc flow/pbc_top/scan.sdc flow/pbc_top/shift.sdc
 FLOORPLAN_IN = flow/pbc_top/config.mk $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl)) flow/pbc_top/setup.tcl flow/pbc_top/floorplan.tcl \
 	flow/pbc_top/pins.tcl flow/pbc_top/pdn.tcl
 PLACE_IN = flow/pbc_top/config.mk flow/lib/scan.tcl flow/pbc_top/scan.tcl flow/pbc_top/place.tcl
-CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl
+CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl \
+	$(wildcard flow/pbc_top/*.sdc)
 ROUTE_IN = flow/pbc_top/backend.mk
 FINAL_IN = flow/pbc_top/backend.mk flow/pbc_top/final.tcl
 
@@ -71,6 +72,17 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) clean_finish
 	$(ORFS) finish
+
+# Whole sign-off: every stage from the RTL, the sign-off command, then the project's own checks on the final
+# netlist and database. Each step runs whatever the others give, and the target fails if any failed.
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/pbc_top.toml || status=1; \
+	for check in scan-sim test-scan-sim xprop-sim test-xprop-sim measure test-measure; do \
+		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Cell count of each unit, from a hierarchical synthesis of its own
 synth-units: $(STAMPS)/synth.sha
@@ -164,3 +176,46 @@ $(MEASURE)/signoff_bench/report.json: $(BENCH_IN)
 test-measure: $(MEASURE)/signoff_bench/report.json
 	FLOW_HOME=$(FLOW_HOME) scripts/test_measure_targets.sh $(FLOORPLAN_ODB) $(CTS_ODB) '$(BENCH_LOG)' \
 		$(MEASURE)/tests
+
+# Gate-level simulation
+NETLIST ?= $(RESULTS)/6_final.v
+GATESIM = build/gatesim
+GATESIM_PYTHON = FLOW_HOME=$(FLOW_HOME) python3
+
+.PHONY: gatesim-netlist scan-sim test-scan-sim xprop-sim test-xprop-sim
+
+# Netlist of the placed design, to try the simulations before the final stage
+gatesim-netlist:
+	mkdir -p $(GATESIM)
+	PBC_ODB=$(RESULTS)/3_place.odb PBC_NETLIST=$(GATESIM)/3_place.v openroad -no_init -threads 4 -exit \
+		scripts/gatesim_netlist.tcl
+
+# Shift a random sequence through all eight scan chains
+scan-sim:
+	$(GATESIM_PYTHON) scripts/scan_sim.py $(NETLIST) --build $(GATESIM)/scan
+
+# Show that the scan check fails on a chain that skips a flop, and on a flop whose scan enable is tied low
+test-scan-sim:
+	mkdir -p $(GATESIM)/tests
+	$(GATESIM_PYTHON) tests/cases/break_chain.py $(NETLIST) $(GATESIM)/tests/skipped_flop.v
+	! $(GATESIM_PYTHON) scripts/scan_sim.py $(GATESIM)/tests/skipped_flop.v \
+		--build $(GATESIM)/tests/skipped_flop > $(GATESIM)/tests/skipped_flop.log
+	grep -q "FAIL: trace: .* is on no scan chain" $(GATESIM)/tests/skipped_flop.log
+	$(GATESIM_PYTHON) tests/cases/break_chain.py --mode scan-enable $(NETLIST) $(GATESIM)/tests/scan_enable_low.v
+	! $(GATESIM_PYTHON) scripts/scan_sim.py $(GATESIM)/tests/scan_enable_low.v \
+		--build $(GATESIM)/tests/scan_enable_low --window 64 > $(GATESIM)/tests/scan_enable_low.log
+	grep -q "FAIL: chain 3: .*, [1-9][0-9]* wrong" $(GATESIM)/tests/scan_enable_low.log
+	@echo "The scan check failed on both broken chains, as it must"
+
+# Reset the netlist in four states and require known control outputs
+xprop-sim:
+	$(GATESIM_PYTHON) scripts/xprop_sim.py $(NETLIST) --build $(GATESIM)/xprop
+
+# Show that the reset check fails when the flop behind vtx_ready has no reset
+test-xprop-sim:
+	mkdir -p $(GATESIM)/tests
+	$(GATESIM_PYTHON) tests/cases/unreset_output.py $(NETLIST) $(GATESIM)/tests/unreset_output.v
+	! $(GATESIM_PYTHON) scripts/xprop_sim.py $(GATESIM)/tests/unreset_output.v \
+		--build $(GATESIM)/tests/unreset_output > $(GATESIM)/tests/unreset_output.log
+	grep -q "FAIL: vtx_ready is x" $(GATESIM)/tests/unreset_output.log
+	@echo "The reset check failed on the unreset vtx_ready flop, as it must"

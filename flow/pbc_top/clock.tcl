@@ -2,8 +2,17 @@
 
 source flow/pbc_top/setup.tcl
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Read the constraints again now that the tree is built, so that the port budgets count from the
+# registers' mean clock arrival and the derates apply. The flow's own copy of the SDC has lost that
+# reference.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PBC_SDC_FILE)
+  read_sdc flow/pbc_top/repair.sdc
+  estimate_parasitics -placement
+}
+read_constraints
 
 # The registers' arrivals below the tree, at the worst loaded corner
 lassign [register_arrivals_ps clk] mean least most
@@ -116,11 +125,8 @@ dict for {group pins} $groups {
 detailed_placement
 global_connect
 
-# Read the constraints again now that the tree is built, so that the port budgets count from the
-# registers' mean clock arrival. The flow's own copy of the SDC has lost that reference.
-set ::clock_tree_built 1
-read_sdc $::env(PBC_SDC_FILE)
-estimate_parasitics -placement
+# Read the constraints once more, against the legalized taps
+read_constraints
 lassign [register_arrivals_ps clk] mean least most
 puts [format "Clock: after the taps, clk registers arrive at %.1f ps mean, %.1f to %.1f ps" $mean $least $most]
 
