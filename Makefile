@@ -174,7 +174,7 @@ $(MEASURE)/signoff_bench/report.json: $(BENCH_IN)
 
 # Show that each measurement fails on a bad input
 test-measure: $(MEASURE)/signoff_bench/report.json
-	FLOW_HOME=$(FLOW_HOME) scripts/test_measure_targets.sh $(FLOORPLAN_ODB) $(CTS_ODB) '$(BENCH_LOG)' \
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/test_measure_targets.py $(FLOORPLAN_ODB) $(CTS_ODB) '$(BENCH_LOG)' \
 		$(MEASURE)/tests
 
 # Gate-level simulation

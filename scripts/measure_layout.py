@@ -90,6 +90,14 @@ def cells(block):
         raise RuntimeError("instances named like hold buffers are not buffers: " + ", ".join(odd_holds[:5]))
     if count == 0:
         raise RuntimeError("the database has no standard cells")
+
+    # A built tree leaves clk driving only its root. No hold buffer after that means the naming rule has
+    # stopped matching, since the SRAM inputs alone need thousands.
+    clock = block.findBTerm("clk")
+    if clock is None or clock.getNet() is None:
+        raise RuntimeError("no clk port")
+    if len(clock.getNet().getITerms()) < 10 and hold_count == 0:
+        raise RuntimeError("the clock tree is built but no hold buffer matches the naming rule")
     return {
         "cells": count,
         "cell_area": area,

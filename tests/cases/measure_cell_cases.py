@@ -31,7 +31,7 @@ for number, inst in enumerate(inst for inst in block.getInsts() if logic(inst) a
 odb.write_db(db, os.path.join(folder, "slvt_cells.odb"))
 print(f"Wrote slvt_cells.odb with {swapped} cells swapped to SLVT")
 
-# Add buffers named as hold repair names them until they take 12% of the cell area
+# Add buffers named as hold repair names them, ten points of the cell area
 db = read(source)
 block = db.getChip().getBlock()
 unit = block.getDbUnitsPerMicron()
@@ -51,7 +51,8 @@ size = master.getWidth() * master.getHeight() / unit / unit
 core = block.getCoreArea()
 number = max(numbers) + 1
 added = 0
-while hold < 0.12 * area:
+share = hold / area + 0.10
+while hold < share * area:
     inst = odb.dbInst.create(block, master, f"hold{number}")
     inst.setLocation(core.xMin(), core.yMin())
     inst.setPlacementStatus("PLACED")

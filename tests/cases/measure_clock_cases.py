@@ -18,6 +18,7 @@ def read(path):
 def delay_chain(db, block, net, loads, prefix, x, y):
     """Put a chain of delay cells between a net and some of its loads"""
     master = db.findMaster("HB4xp67_ASAP7_75t_L")
+    net.setDoNotTouch(False)
     for stage in range(STAGES):
         inst = odb.dbInst.create(block, master, f"{prefix}_{stage}")
         inst.setLocation(x, y)
