@@ -5,6 +5,7 @@ import json
 import os
 import subprocess
 import sys
+import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 MEASURE = os.path.join(HERE, "measure_targets.py")
@@ -84,6 +85,8 @@ def main():
          "cells", lambda good, bad: bad["slvt_pct"] - good["slvt_pct"] > 20.0),
         ("hold_buffers", "Hold buffers", ["--only", "cells", "--odb", f"{cases}/hold_buffers.odb"],
          "cells", lambda good, bad: bad["hold_pct"] - good["hold_pct"] > 5.0),
+        ("renamed_holds", "Hold buffers: could not be measured, the clock tree is built but no hold buffer",
+         ["--only", "cells", "--odb", f"{cases}/renamed_holds.odb"], None, None),
         ("no_database", "Hold buffers: could not be measured", ["--only", "cells", "--odb", none], None, None),
         ("no_figure", "Header deadline: no FIGURE header_cycles_max line",
          ["--only", "header", "--bench-log", f"{cases}/no_figure.log"], None, None),
@@ -98,21 +101,24 @@ def main():
         ("late_root", "clk insertion, SS", clock + ["--odb", f"{cases}/late_root.odb"], "clock",
          lambda good, bad: float(bad["clk_most"]) - float(good["clk_most"]) > 100.0
          and abs(float(bad["clk_most"]) - float(bad["clk_least"]) - float(good["clk_most"]) + float(good["clk_least"])) < 10.0),
+        ("open_sram", "clk skew, SS: could not be measured, no rising edge of clk reaches",
+         clock + ["--odb", f"{cases}/open_sram.odb"], None, None),
     ]
     defaults = ["--odb", database, "--floorplan", floorplan, "--bench-log", bench_log]
 
-    print("=== good inputs, floorplan, cells and header", flush=True)
-    measure(folder, "good", defaults + ["--only", "floorplan,cells,header"]).wait()
+    # Run three measurements at a time, the clock trees first since they take longest
+    waiting = [("good_clock", defaults + clock)] + [(case[0], defaults + case[2]) for case in slow]
+    waiting += [("good", defaults + ["--only", "floorplan,cells,header"])] + [(case[0], defaults + case[2]) for case in quick]
     runs = {}
-    for name, message, arguments, kind, check in quick:
-        runs[name] = measure(folder, name, defaults + arguments)
-        runs[name].wait()
-    print("=== good and bad clock trees at SS with placement estimates", flush=True)
-    runs["good_clock"] = measure(folder, "good_clock", defaults + clock)
-    for name, message, arguments, kind, check in slow:
-        runs[name] = measure(folder, name, defaults + arguments)
-    for process in runs.values():
-        process.wait()
+    running = []
+    while waiting or running:
+        while waiting and len(running) < 3:
+            name, arguments = waiting.pop(0)
+            print(f"=== measuring {name}", flush=True)
+            runs[name] = measure(folder, name, arguments)
+            running.append(runs[name])
+        time.sleep(1)
+        running = [process for process in running if process.poll() is None]
 
     # Judge each case
     passed = failed = 0

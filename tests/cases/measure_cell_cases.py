@@ -62,3 +62,15 @@ while hold < share * area:
     added += 1
 odb.write_db(db, os.path.join(folder, "hold_buffers.odb"))
 print(f"Wrote hold_buffers.odb with {added} more buffers named hold<N>")
+
+# Rename the hold buffers as another release of the resizer might
+db = read(source)
+block = db.getChip().getBlock()
+renamed = 0
+for inst in list(block.getInsts()):
+    match = re.fullmatch(r"hold(\d+)", inst.getName())
+    if match:
+        inst.rename(f"hold_buffer_{match.group(1)}")
+        renamed += 1
+odb.write_db(db, os.path.join(folder, "renamed_holds.odb"))
+print(f"Wrote renamed_holds.odb with {renamed} hold buffers renamed hold_buffer_<N>")

@@ -54,3 +54,13 @@ delay_chain(db, block, net, [iterm for iterm in net.getITerms() if iterm.isInput
             box.xMin(), block.getCoreArea().yMax() - 1000)
 odb.write_db(db, os.path.join(folder, "late_root.odb"))
 print(f"Wrote late_root.odb with {STAGES} delay cells after the clk port")
+
+# Leave the clock pin of one dedupe SRAM open
+db = read(source)
+block = db.getChip().getBlock()
+macro = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_32x46")
+pin = macro.findITerm("clk")
+pin.getNet().setDoNotTouch(False)
+pin.disconnect()
+odb.write_db(db, os.path.join(folder, "open_sram.odb"))
+print(f"Wrote open_sram.odb with {macro.getName()}/clk open")
