@@ -31,6 +31,9 @@ proc extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    error "extraction wrote no parasitics"
+  }
   return extracted
 }
 
