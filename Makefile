@@ -171,7 +171,7 @@ measure: $(MEASURE)/signoff_bench/report.json
 
 # Workload log of the bench, as signoff writes it
 $(MEASURE)/signoff_bench/report.json: $(BENCH_IN)
-	signoff run signoff/pbc_top.toml --only bench --out $(MEASURE)/signoff_bench
+	signoff run signoff/pbc_top.toml -j 4 --only bench --out $(MEASURE)/signoff_bench
 
 # Show that each measurement fails on a bad input
 test-measure: $(MEASURE)/signoff_bench/report.json
