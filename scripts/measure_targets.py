@@ -187,8 +187,9 @@ def clock_rows(corner, source, session, path, failed=None):
           value <= SKEW_PS)
     offset = figures["clk_sram_mean"] - figures["clk_flop_mean"]
     row(f"SRAM clock against flop mean, {corner}", f"report, plan about -{SRAM_EARLY_PS:g} ps",
-        f"{offset:+.1f} ps (SRAM {figures['clk_sram_least']:.1f} to {figures['clk_sram_most']:.1f}, "
-        f"flop mean {figures['clk_flop_mean']:.1f})", "report")
+        f"{offset:+.1f} ps (SRAM {figures['clk_sram_least']:.1f} to {figures['clk_sram_most']:.1f}, flops "
+        f"{figures['clk_flop_least']:.1f} to {figures['clk_flop_most']:.1f}, mean {figures['clk_flop_mean']:.1f})",
+        "report")
     row(f"ring_clk insertion and skew, {corner}", "report only",
         f"{figures['ring_most']:.1f} ps and {figures['ring_most'] - figures['ring_least']:.1f} ps "
         f"over {figures['ring_count']:.0f} flops", "report")

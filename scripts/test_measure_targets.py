@@ -32,11 +32,19 @@ def figures(folder, name, kind):
         found = {}
         with open(os.path.join(work, "clock_SS.txt")) as handle:
             for line in handle:
-                key, value = line.split(" ", 1)
-                found[key] = value.strip()
+                key, value = line.strip().split(" ", 1)
+                found[key] = value if key.endswith(("_earliest", "_latest")) else float(value)
         return found
     with open(os.path.join(work, kind + ".json")) as handle:
         return json.load(handle)
+
+
+def aspect(figures):
+    return figures["die_width"] / figures["die_height"]
+
+
+def skew(figures):
+    return figures["clk_most"] - figures["clk_least"]
 
 
 def main():
@@ -80,7 +88,7 @@ def main():
         ("missing_macro", "Starting utilization", ["--only", "floorplan", "--floorplan", f"{cases}/missing_macro.odb"],
          "floorplan", lambda good, bad: good["utilization_pct"] - bad["utilization_pct"] > 2.0),
         ("square_die", "Aspect ratio", ["--only", "floorplan", "--floorplan", f"{cases}/square_die.odb"],
-         "floorplan", lambda good, bad: bad["die_width"] / bad["die_height"] < 1.5 < good["die_width"] / good["die_height"]),
+         "floorplan", lambda good, bad: aspect(bad) < 1.5 < aspect(good)),
         ("slvt_cells", "SLVT share", ["--only", "cells", "--odb", f"{cases}/slvt_cells.odb"],
          "cells", lambda good, bad: bad["slvt_pct"] - good["slvt_pct"] > 20.0),
         ("hold_buffers", "Hold buffers", ["--only", "cells", "--odb", f"{cases}/hold_buffers.odb"],
@@ -96,11 +104,9 @@ def main():
     clock = ["--only", "clock", "--corners", "SS", "--parasitics", "placement", "--jobs", "1"]
     slow = [
         ("late_sram", "clk skew, SS", clock + ["--odb", f"{cases}/late_sram.odb"], "clock",
-         lambda good, bad: float(bad["clk_most"]) - float(bad["clk_least"])
-         - float(good["clk_most"]) + float(good["clk_least"]) > 100.0 and bad["clk_latest"].endswith("u_macro/clk")),
+         lambda good, bad: skew(bad) - skew(good) > 100.0 and bad["clk_latest"].endswith("u_macro/clk")),
         ("late_root", "clk insertion, SS", clock + ["--odb", f"{cases}/late_root.odb"], "clock",
-         lambda good, bad: float(bad["clk_most"]) - float(good["clk_most"]) > 100.0
-         and abs(float(bad["clk_most"]) - float(bad["clk_least"]) - float(good["clk_most"]) + float(good["clk_least"])) < 10.0),
+         lambda good, bad: bad["clk_most"] - good["clk_most"] > 100.0 and abs(skew(bad) - skew(good)) < 10.0),
         ("open_sram", "clk skew, SS: could not be measured, no rising edge of clk reaches",
          clock + ["--odb", f"{cases}/open_sram.odb"], None, None),
     ]
@@ -108,7 +114,8 @@ def main():
 
     # Run three measurements at a time, the clock trees first since they take longest
     waiting = [("good_clock", defaults + clock)] + [(case[0], defaults + case[2]) for case in slow]
-    waiting += [("good", defaults + ["--only", "floorplan,cells,header"])] + [(case[0], defaults + case[2]) for case in quick]
+    waiting += [("good", defaults + ["--only", "floorplan,cells,header"])]
+    waiting += [(case[0], defaults + case[2]) for case in quick]
     runs = {}
     running = []
     while waiting or running:
