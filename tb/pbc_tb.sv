@@ -95,9 +95,10 @@ module pbc_tb;
     ring_cycle <= ring_cycle + 1;
   end
 
-  // Ports
-  logic         rst_n = 1'b1;
-  logic         ring_rst_n = 1'b1;
+  // Ports. Both resets are held from time zero, so that nothing the block drives before its first reset
+  // counts, whatever state its registers start in.
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
   logic [255:0] vtx_data = '0;
   logic         vtx_last = 1'b0;
   logic         vtx_valid = 1'b0;
