@@ -117,11 +117,10 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	PBC_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl | grep '^sources' > $(REPORTS)/power_sources.toml
 	@echo "Feed points written to $(REPORTS)/power_sources.toml"
 
-# Pictures of the placed, clocked and routed design
+# Picture of a stage's database
 image-%: $(RESULTS)/%.odb
 	mkdir -p build/flow_pics
-	PBC_ODB=$< PBC_IMAGE=build/flow_pics/pbc_top_$*.png PBC_CLOCK_IMAGE=build/flow_pics/pbc_top_$*_clock.png \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+	PBC_ODB=$< PBC_IMAGE=build/flow_pics/pbc_top_$*.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
 
 # Later stages, straight from the flow
 orfs-%:

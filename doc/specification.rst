@@ -181,7 +181,9 @@ output is QN, so the data inverts along a chain. The four reset synchronizer
 flops are the only flops off the chains.
 
 Clock gates are ICGx1 cells behind a wrapper, with their test enable on
-``scan_en``. The wrapper also opens the gate while its domain is in reset, so
+``scan_en``. The clock stage of the flow resizes them to ICGx4 and copies
+each gate for every local group of up to 32 registers, so that each gated
+branch has the same shape. The wrapper also opens the gate while its domain is in reset, so
 that synchronous resets act behind it, and valid bits are never gated.
 
 Each capture pulses one clock only, so paths between ``clk`` and ``ring_clk``
@@ -251,6 +253,13 @@ band. The tree targets at most 350 ps of insertion and 80 ps of skew over
 flip-flops and SRAM clock pins together. The estimated insertion to the
 farthest flop is about 320 ps, so the trunk leaves little room and must be
 built with care. ``ring_clk`` has its own small tree in the north-east corner.
+
+The flow builds this structure as buffers. A BUFx24 root under the pin drives
+the spine, which reaches a BUFx24 foot at the bottom of the beat-1 channel
+and the head of each SRAM tap. The tree below the foot is BUFx12 throughout.
+Each SRAM group (the three staged clusters, the dedupe ways and the index
+register files) hangs from the spine by a chain of BUFx4f stages whose length
+is set from the registers' measured arrival.
 
 Hold binds at the SRAM inputs, not at their outputs. The SRAM clock pins are
 therefore clocked about 40 ps ahead of their channel's registers, inside the
