@@ -72,6 +72,10 @@ set stage_of {}
 for {set round 0} {$round < 30} {incr round} {
   estimate_parasitics -placement
   set done 1
+
+  # The chains load the spine, which moves the registers too, so the target follows them
+  lassign [register_arrivals_ps clk] mean least most
+  set target [expr {$mean - $early}]
   dict for {group pins} $groups {
     set arrival [iterm_arrival_ps $pins]
     set stages [dict get $chains $group]

@@ -1,8 +1,8 @@
 # Clock structure ahead of the tree builder
 #
-# clk enters at the middle of the north edge, above the beat 1 channel. A root buffer there drives the spine,
-# which runs across the staged band at the height of the SRAM clock pins and feeds the three channels. The
-# trunk descends the beat 1 channel from the spine to a foot buffer under the band, and the tree builder
+# clk enters at the middle of the north edge, above the beat 1 channel. One root buffer there drives the
+# trunk, which descends the beat 1 channel to a foot buffer under the band. Another drives the spine, which
+# runs across the staged band at the height of the SRAM clock pins to the three channels. The tree builder
 # then balances one tree below the foot over every register and clock gate. The SRAM clock pins are taken
 # off the net here and hung on taps from the spine after the tree is built (clock.tcl), so that the builder
 # neither puts them on a macro tree of their own nor balances them against the registers.
@@ -48,15 +48,19 @@ if {[llength $macros] != 18 || [llength $::pbc_sram_clock_pins] != 20} {
   error "Clock: [llength $::pbc_sram_clock_pins] clock pins of [llength $macros] SRAMs found on clk, not 20 of 18"
 }
 
-# Root buffer under the clk pin, at the top of the beat 1 channel, driving the spine
+# Root buffer under the clk pin, at the top of the beat 1 channel, driving the trunk
 lassign [staged_channel 1] trunk_x band_bottom spine_y
 set core_top [um [[$block getCoreArea] yMax]]
-set root [add_clock_buffer BUFx24_ASAP7_75t_L clk_spine_root $clk_net clk_spine $trunk_x [expr {$core_top - 1.0}]]
-set spine [[$root findITerm Y] getNet]
+set root [add_clock_buffer BUFx24_ASAP7_75t_L clk_trunk_root $clk_net clk_trunk_top $trunk_x [expr {$core_top - 1.0}]]
+set trunk [[$root findITerm Y] getNet]
 
 # Foot buffer at the bottom of the trunk, driving every register and clock gate of clk
-set foot [add_clock_buffer BUFx24_ASAP7_75t_L clk_trunk_foot $spine clk_trunk $trunk_x [expr {$band_bottom - 1.0}]]
-move_loads $clk_net [[$foot findITerm Y] getNet] [list [$root findITerm A]]
+set foot [add_clock_buffer BUFx24_ASAP7_75t_L clk_trunk_foot $trunk clk_trunk $trunk_x [expr {$band_bottom - 1.0}]]
+
+# A second root buffer drives the spine across the channels to the SRAM tap heads. On the trunk's own net
+# the wire to all three channels gave the foot a 167 ps input slew at SS.
+set spine_root [add_clock_buffer BUFx24_ASAP7_75t_L clk_spine_root $clk_net clk_spine $trunk_x [expr {$core_top - 1.0}]]
+move_loads $clk_net [[$foot findITerm Y] getNet] [list [$root findITerm A] [$spine_root findITerm A]]
 puts [format "Clock: root at (%.1f, %.1f), foot at (%.1f, %.1f), %d sinks below the foot" \
   $trunk_x [expr {$core_top - 1.0}] $trunk_x [expr {$band_bottom - 1.0}] \
   [llength [[[$foot findITerm Y] getNet] getITerms]]]

@@ -45,7 +45,10 @@ export IO_CONSTRAINTS     = flow/pbc_top/pins.tcl
 export PDN_TCL            = flow/pbc_top/pdn.tcl
 
 # Placement
-export PLACE_DENSITY         = 0.62
+# The cells fill about 30% of the core outside the macros. At a density of 0.62 the placer packed them
+# into the middle and left the west and east edges empty, and detailed routing met 40,000 violations in
+# its first pass. 0.40 spreads them over the whole core.
+export PLACE_DENSITY         = 0.40
 export POST_GLOBAL_PLACE_TCL = flow/pbc_top/scan.tcl
 export POST_DETAIL_PLACE_TCL = flow/pbc_top/place.tcl
 
