@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is a run of the flow on the full-size ``pbc_top``. Timing is in
-function mode at the SS corner with ideal clocks and parasitics estimated
-from placement (``scripts/report_timing.tcl``), until a tree is built.
-Overflow and DRC counts come from routing, which no run has reached yet.
+function mode at the SS corner (``scripts/report_timing.tcl``), with ideal
+clocks until a tree is built and propagated clocks after, with parasitics
+estimated from placement, or from global routing in r04. Hold is at SS until
+r03, which gives it at FF.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +40,23 @@ Overflow and DRC counts come from routing, which no run has reached yet.
      - not routed
      - 10,919 at floorplan
      - `r02_placement.rst <r02_placement.rst>`_
+   * - r03
+     - 7d63e4a
+     - clock tree and repair
+     - +1.9
+     - 0.0
+     - +4.4 at FF
+     - not routed
+     - not routed
+     - 12,112 (cells with hold buffers)
+     - `r03_clock_tree.rst <r03_clock_tree.rst>`_
+   * - r04
+     - 7d63e4a
+     - global route; detailed route stopped in its second pass
+     - +0.68
+     - 0.0
+     - +10.0 (flow margin)
+     - 0
+     - 39,769 after the first pass
+     - 12,152
+     - `r04_routing.rst <r04_routing.rst>`_

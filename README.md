@@ -11,40 +11,78 @@ block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 
 ![Placed pbc_top](runs/pictures/pbc_top_placed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: the full
-RTL passes its testbench and mutants, and the full-size netlist is placed on
-its designed floorplan. Clock tree, routing, GDS and the whole sign-off run
-are the next stage. The RTL is not frozen yet, so the outline still follows
-the synthesized area.
+The design is **not signed off**. The first full layout pass has taken the
+full-size netlist through scan, the clock structure, global routing and into
+detailed routing. No routed GDS exists yet, and `signoff run` has not yet run
+whole on a routed database. The RTL is frozen (see below).
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs name their commits.
-Run records are in [runs/](runs/README.rst).
+Run records are in [runs/](runs/README.rst). Clock figures are from the
+clocked database with placement parasitics, as `make measure` reads it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met at placement with ideal clocks, +14.9 ps | r02 |
-| Placed setup, func at SS | worst slack no worse than -50 ps at placement | +14.9 ps, TNS 0, hold +1.3 ps | r02 |
-| Ring clock | 100 MHz, asynchronous | met at placement | r02 |
-| Scan shift | 200 MHz | not timed yet | |
-| Uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | |
-| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival | r02 |
-| Clock skew and insertion | at most 80 ps and 350 ps | not built yet | |
-| Hold buffers | under 10% of cell area | not built yet | |
-| SLVT share | at most 32% of cells | 10.6% at synthesis | r02 |
-| Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 53.9% | r02 |
-| Routing layers | signals to M7, M8 and M9 for power | set in the flow | |
-| Static IR drop | within 3% per rail | not run yet | |
-| Scan | eight chains, full scan, clock gating | eight chains stitched at placement | r02 |
-| Throughput | at most 3.25 input cycles per vertex, all unique | 3.14 | bench `workload` on 4cf112b |
-| Header deadline | first header beat within 32 cycles of the last input beat | asserted in every bench run | bench |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | +0.68 ps setup slack at global route, TNS 0 | r04 |
+| Clocked setup and hold | closed at SS and FF | SS setup +1.9 ps, FF hold +4.4 ps, placement parasitics | r03 |
+| Ring clock | 100 MHz, asynchronous | met at global route | r04 |
+| Scan shift | 200 MHz | not timed by sign-off yet (needs the routed database) | |
+| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; `signoff --early` passes sdc and constrained | r04 |
+| Clock insertion | at most 350 ps | **missed**: 530 ps at SS, 406 at TT, 334 at FF | r03 |
+| Clock skew, flops and SRAM pins | at most 80 ps | **missed**: 140 ps at SS, 115 at TT, 100 at FF | r03 |
+| SRAM clock ahead of the registers | about 40 ps | 72 ps at SS | r03 |
+| Hold buffers | under 10% of cell area | 3.81% (6,357 cells) after global route | r04 |
+| SLVT share | at most 32% of cells | 5.23% after global route | r04 |
+| Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
+| Routing | signals to M7, M8 and M9 for power | global route on M2 to M7, no overflow; detailed route not finished | r04 |
+| Static IR drop | within 3% per rail | not run yet (needs the routed database) | |
+| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668; shift simulation passes on the clocked netlist | r03 |
+| Reset | no control output unknown after reset | four-state simulation passes on the clocked netlist | r03 |
+| Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b |
+| Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b |
 | Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open, see below), 19 of 20 | sign-off function run on 4cf112b |
-| Coverage | 90% of lines and branches | passes | sign-off function run on 4cf112b |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open, see below), 19 of 20 | sign-off function run on 76b267b |
+
+On the clocked database, `signoff` passes equiv, structure, crossings and
+gatesim (the bench on the synthesized and the clocked netlist, from three
+random starts and from all ones). On the globally routed database,
+`signoff run --early` passes lock, placement, constrained, exceptions and
+sdc.
+
+## RTL freeze
+
+The RTL is frozen at commit e56d38d. The runs of the first full pass called
+for no RTL change: their misses are in the clock structure and the flow. The
+outline is computed from the frozen netlist, 10,919 um2 of cells and
+19,507 um2 of macros at 54% of the core, as a 2:1 rectangle with its long
+side south, and is fixed in `flow/pbc_top/config.mk` (`PBC_DIE_WIDTH`):
+
+| | Size | Area |
+|---|---|---|
+| Die | 339.12 x 169.56 um | 57,501 um2 |
+| Core | 336.96 x 167.40 um | 56,407 um2 |
+| Starting utilization | | 53.94% |
+
+From now on an RTL change needs a reason from a report, a review finding
+or a failing test.
 
 ## Open items
 
+- No routed GDS yet. Detailed routing of r04 left 39,769 violations after
+  its first pass and took about an hour for each pass at 8 threads, so
+  the run did not end within the working session. The layout picture shows
+  the cells packed towards the middle of the core at a placement density of
+  0.62, with the west and east edges nearly empty; a lower density to use
+  the whole core is the first change for the next run.
+- Clock: insertion and skew miss their targets at every corner but FF
+  insertion. Six levels of BUFx12 below the foot, a clock gate and two
+  levels of its branch set the insertion near 440 ps at SS, and the
+  spine's single net gives the foot a 167 ps input slew. Remedies for the
+  next pass are in r03 and r04: a buffer for each spine branch, fewer and
+  stronger tree levels, and taps sized against the registers' arrival in
+  each round.
 - Mutants: the default draw catches 24 of 30 against a bar of 26, and stands
   in `signoff/pending`. The six survivors were each worked through from the
   ports, and no legal port sequence reaches them: four are logic that the
@@ -62,8 +100,10 @@ Run records are in [runs/](runs/README.rst).
 - `vtx_ready` is a register computed from the next state, with no skid buffer
   behind it: it falls in the cycle after any beat that may close a block, so
   no beat needs to be held.
-- Not yet run: clock tree, routing, GDS, the whole sign-off run, gate-level
-  and scan shift simulation, static IR drop.
+- Not yet run: the whole sign-off run on a routed database (parasitics,
+  slack at every corner in both modes, clocks, electrical, power, static IR
+  drop, routing, DRC and LVS), and the scan and reset simulations on the
+  final netlist.
 
 ## Using the repository
 
@@ -90,9 +130,30 @@ transfer words of the clock crossing are clocked straight from their ports
 one of those flops moved behind a clock gate. The closing line counts the
 steps that passed and failed.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cases`
-(regenerates `tests/cases` from the reference model) and `make synth-units`
-(cell count of each unit).
+The flow runs stage by stage: `make synth`, `make floorplan`, `make place`,
+`make cts`, `make grt`, `make route` and `make final`. Each stage runs again
+only when the content of its own inputs changes (`scripts/stamp.sh`), so a
+fresh checkout over an old build folder does not rerun the flow, while a
+clean build folder rebuilds every result from the committed files.
+
+`make signoff` builds every stage from the RTL, runs
+`signoff run signoff/pbc_top.toml` whole, and then the project's own checks
+on the final netlist and database, each of which is shown to fail on a bad
+input by its `test-` target:
+
+| Target | Check |
+|---|---|
+| `scan-sim`, `test-scan-sim` | Shifts a random sequence through all eight chains in Icarus, against each chain's length and polarity traced from the netlist |
+| `xprop-sim`, `test-xprop-sim` | Four-state reset simulation in Icarus: no control output is unknown after the resets |
+| `measure`, `test-measure` | Starting utilization and outline, clock insertion and skew over flops and SRAM clock pins at each corner, hold-buffer share, SLVT share and the header deadline |
+
+Each runs whatever the others give, and the target fails if any failed.
+Other targets: `make cases` (regenerates `tests/cases` from the reference
+model), `make synth-units` (cell count of each unit), `make timing-place`
+(`scripts/report_timing.tcl` at any corner, with `PBC_CORNER` and
+`PBC_PROPAGATED`), `make power-sources` (the M9 feed points that
+`signoff/pbc_top.toml` lists) and `make image-STAGE` (a picture of a
+stage's database).
 
 ## Layout of the repository
 
