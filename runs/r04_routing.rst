@@ -61,18 +61,18 @@ minutes and 28 GB and left 39,769 violations, spread over every layer::
 
    Total wire length = 708181 um, 933,935 vias
 
-The second pass ran at about the same pace, so the run could not end, and
-the final stage and GDS could not follow, within the working session. The
-run was stopped with the session. No routed database, GDS or whole sign-off
-run exists from it.
+The second pass had reached 10% after 16 minutes, the same pace, so the
+run could not end, with the final stage and GDS after it, within the
+working session. It was stopped there to free the machine for r05. No
+routed database, GDS or whole sign-off run exists from it.
 
 The M2 end-of-line and keep-out markers dominate, which points at pin
 access in dense rows. The placed picture shows why the rows are dense: at a
 placement density of 0.62 the placer packed the logic towards the middle
 of the core and left the west and east edges, about 35 um each, nearly
-empty. The next run lowers the density so that the logic uses the whole
-core, and judges the change at global routing by the congestion map before
-detailed routing starts.
+empty. The next run (r05) lowers the density to 0.40 so that the logic uses the
+whole core, and is judged at global routing before detailed routing
+starts.
 
 Not run: detailed routing to the end, filler, the final stage, GDS, the
 whole sign-off run on a routed database, and the scan and reset

@@ -71,11 +71,11 @@ or a failing test.
 ## Open items
 
 - No routed GDS yet. Detailed routing of r04 left 39,769 violations after
-  its first pass and took about an hour for each pass at 8 threads, so
-  the run did not end within the working session. The layout picture shows
-  the cells packed towards the middle of the core at a placement density of
-  0.62, with the west and east edges nearly empty; a lower density to use
-  the whole core is the first change for the next run.
+  its first pass and took about an hour for each pass at 8 threads, so it
+  was stopped in its second pass. The layout picture shows the cells packed
+  towards the middle of the core at a placement density of 0.62, with the
+  west and east edges nearly empty. Run r05 places at 0.40, with the spine
+  split from the trunk, and is judged at global routing.
 - Clock: insertion and skew miss their targets at every corner but FF
   insertion. Six levels of BUFx12 below the foot, a clock gate and two
   levels of its branch set the insertion near 440 ps at SS, and the
