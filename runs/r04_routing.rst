@@ -74,6 +74,26 @@ empty. The next run (r05) lowers the density to 0.40 so that the logic uses the
 whole core, and is judged at global routing before detailed routing
 starts.
 
+Whole sign-off run on the clocked database
+------------------------------------------
+
+With no routed database, ``signoff run signoff/pbc_top.toml -j 6
+-D final=4_cts`` ran every check on the clocked database of r03, to find
+the configuration's faults before the routed one exists. It took under ten
+minutes. The checks that read the netlist and the placed layout passed::
+
+   PASS  lock, design, bench, coverage, gatesim, size, equiv, rtl, structure,
+         crossings, placement, macros, grid, goals
+   OPEN  mutants      24 of 30 caught (in signoff/pending)
+   N/A   frozen, antenna, rebuilt, levels, faults
+
+Every check that needs routed wires failed or could not run, as it must on
+this database: parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and corners ("extraction found no routed net"), power and ir
+(the same), routing (every signal net open), and drc and lvs (no GDS).
+record needs ``runs/signoff.csv``, which a first recorded run on the routed
+database will write. These results are no sign-off of the layout.
+
 Not run: detailed routing to the end, filler, the final stage, GDS, the
 whole sign-off run on a routed database, and the scan and reset
 simulations on the final netlist.

@@ -45,9 +45,11 @@ clocked database with placement parasitics, as `make measure` reads it.
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open, see below), 19 of 20 | sign-off function run on 76b267b |
 
-On the clocked database, `signoff` passes equiv, structure, crossings and
-gatesim (the bench on the synthesized and the clocked netlist, from three
-random starts and from all ones). On the globally routed database,
+A whole `signoff run` on the clocked database (r04) passes lock, design,
+bench, coverage, gatesim (the bench on the synthesized and the clocked
+netlist, from three random starts and from all ones), size, equiv, rtl,
+structure, crossings, placement, macros, grid and goals. Every check that
+needs routed wires fails there, as it must. On the globally routed database,
 `signoff run --early` passes lock, placement, constrained, exceptions and
 sdc.
 
