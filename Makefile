@@ -158,7 +158,7 @@ ODB ?= $(RESULTS)/6_final.odb
 FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
 CTS_ODB ?= $(RESULTS)/4_cts.odb
 BENCH_LOG ?= $(MEASURE)/signoff_bench/bench/run.test=workload.log
-CORNERS ?= SS FF TT
+MEASURE_CORNERS ?= SS FF TT
 PARASITICS ?= auto
 BENCH_IN = design.json signoff/pbc_top.toml signoff/pbc_top.limits.toml $(RTL) \
 	$(wildcard tb/*.sv macros/*.sv tests/cases/*/*.hex)
@@ -166,7 +166,7 @@ BENCH_IN = design.json signoff/pbc_top.toml signoff/pbc_top.limits.toml $(RTL) \
 .PHONY: measure test-measure
 measure: $(MEASURE)/signoff_bench/report.json
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/measure_targets.py --odb $(ODB) --floorplan $(FLOORPLAN_ODB) \
-		--bench-log '$(BENCH_LOG)' --corners '$(CORNERS)' --parasitics $(PARASITICS) --out $(MEASURE)/targets.txt
+		--bench-log '$(BENCH_LOG)' --corners '$(MEASURE_CORNERS)' --parasitics $(PARASITICS) --out $(MEASURE)/targets.txt
 
 # Workload log of the bench, as signoff writes it
 $(MEASURE)/signoff_bench/report.json: $(BENCH_IN)

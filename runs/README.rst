@@ -60,3 +60,13 @@ r03, which gives it at FF.
      - 39,769 after the first pass
      - 12,152
      - `r04_routing.rst <r04_routing.rst>`_
+   * - r05
+     - 97d60b6
+     - placement at density 0.40; stopped in the clock stage
+     - -1.1
+     - -1.1
+     - -0.2
+     - not routed
+     - not routed
+     - about 10,900 at floorplan
+     - `r05_spread_placement.rst <r05_spread_placement.rst>`_

@@ -76,8 +76,11 @@ or a failing test.
   its first pass and took about an hour for each pass at 8 threads, so it
   was stopped in its second pass. The layout picture shows the cells packed
   towards the middle of the core at a placement density of 0.62, with the
-  west and east edges nearly empty. Run r05 places at 0.40, with the spine
-  split from the trunk, and is judged at global routing.
+  west and east edges nearly empty. Run r05 placed at 0.40, with the spine
+  split from the trunk: the logic now covers the whole core at -1.1 ps of
+  placed slack, but the spread tree reaches the registers about 90 ps
+  later (531 ps mean at SS before the taps). It did not reach global
+  routing within the session.
 - Clock: insertion and skew miss their targets at every corner but FF
   insertion. Six levels of BUFx12 below the foot, a clock gate and two
   levels of its branch set the insertion near 440 ps at SS, and the
