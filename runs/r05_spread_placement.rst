@@ -46,3 +46,13 @@ width of the core, so the tree's wires are longer. The spread of 99 ps is
 close to r03's 85 ps. Spreading the logic therefore trades about 90 ps of
 insertion for routability, which the clock target cannot afford with this
 tree. A tree with fewer, stronger levels is needed either way.
+
+The tap sizing, which now measures all 12,693 register clock pins in
+every round, had not finished after 25 minutes, where r03's sizing took
+about 5. The run was stopped there with the working session, so r05 has
+no tap figures, no timing after the tree and no global routing. Measuring
+the registers of each SRAM group's own channel, rather than all of them,
+would keep the rounds short.
+
+Not run: the SRAM taps to the end, timing repair after the tree, global
+and detailed routing, and everything after.

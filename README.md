@@ -79,8 +79,9 @@ or a failing test.
   west and east edges nearly empty. Run r05 placed at 0.40, with the spine
   split from the trunk: the logic now covers the whole core at -1.1 ps of
   placed slack, but the spread tree reaches the registers about 90 ps
-  later (531 ps mean at SS before the taps). It did not reach global
-  routing within the session.
+  later (531 ps mean at SS before the taps). Its tap sizing, now measuring
+  every register in each round, was too slow to finish within the session,
+  so it has no routing yet.
 - Clock: insertion and skew miss their targets at every corner but FF
   insertion. Six levels of BUFx12 below the foot, a clock gate and two
   levels of its branch set the insertion near 440 ps at SS, and the
