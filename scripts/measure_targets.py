@@ -22,6 +22,8 @@ SLVT_PCT = 32.0
 HEADER_CYCLES = 32
 
 GROUPS = ("floorplan", "cells", "clock", "header")
+CLOCK_FIGURES = [f"{prefix}_{name}" for prefix in ("clk", "clk_flop", "clk_sram", "ring")
+                 for name in ("count", "mean", "least", "most", "latest")]
 TIMEOUT_S = {"layout": 600, "extract": 3600, "clock": 2400}
 
 rows = []
@@ -134,7 +136,7 @@ def floorplan_rows(session, path):
     aspect = f"{ASPECT:g}:1, long side south"
     try:
         figures = read_json(session, path)
-    except (RuntimeError, OSError, ValueError) as error:
+    except (RuntimeError, OSError, ValueError, KeyError) as error:
         not_measured("Starting utilization", utilization, error)
         not_measured("Aspect ratio", aspect, error)
         return
@@ -154,7 +156,7 @@ def cell_rows(session, path):
     slvt = f"at most {SLVT_PCT:g} % of cells"
     try:
         figures = read_json(session, path)
-    except (RuntimeError, OSError, ValueError) as error:
+    except (RuntimeError, OSError, ValueError, KeyError) as error:
         not_measured("Hold buffers", hold, error)
         not_measured("SLVT share", slvt, error)
         return
@@ -173,7 +175,10 @@ def clock_rows(corner, source, session, path, failed=None):
         if failed:
             raise RuntimeError(failed)
         figures = read_figures(session, path)
-    except (RuntimeError, OSError, ValueError, KeyError) as error:
+        missing = [name for name in CLOCK_FIGURES if name not in figures]
+        if missing:
+            raise RuntimeError(f"{path} lacks {', '.join(missing)}")
+    except (RuntimeError, OSError, ValueError) as error:
         not_measured(f"clk insertion, {corner}", insertion, error)
         not_measured(f"clk skew, {corner}", skew, error)
         not_measured(f"ring_clk insertion and skew, {corner}", "report only", error)
