@@ -67,12 +67,17 @@ proc clock_arrival_ps {pin} {
   return $worst
 }
 
-# Mean, least and greatest late arrival over the register clock pins of a clock, in ps
-proc register_arrivals_ps {clock} {
+# Mean, least and greatest late arrival over the register clock pins of a clock, in ps. With a stride above
+# one, only every stride-th register pin is measured, which keeps repeated measurements short.
+proc register_arrivals_ps {clock {stride 1}} {
   sta::worst_slack_cmd max
   set times {}
+  set index 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    lappend times [clock_arrival_ps $pin]
+    if {$index % $stride == 0} {
+      lappend times [clock_arrival_ps $pin]
+    }
+    incr index
   }
   if {$times eq {}} {
     error "Clock: $clock reaches no register"

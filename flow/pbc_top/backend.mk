@@ -2,9 +2,10 @@
 
 # Clock tree. clock_tree.tcl builds the root, spine, trunk and foot of clk and takes the SRAM clock pins
 # off the net; the tree builder balances the registers below the foot with one buffer size; clock.tcl hangs
-# the SRAMs on taps from the spine, reads the constraints against the tree and repairs timing.
+# the SRAMs on taps from the spine, reads the constraints against the tree and repairs timing. Every cell of
+# the clock path is SLVT, so that the taps track the tree across corners.
 export PRE_CTS_TCL            = flow/pbc_top/clock_tree.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/pbc_top/clock.tcl
 

@@ -14,9 +14,14 @@ proc read_constraints {} {
 }
 read_constraints
 
-# The registers' arrivals below the tree, at the worst loaded corner
+# The registers' arrivals below the tree, at the worst loaded corner. The tap rounds below measure every
+# 16th register only: measuring all 12,693 in every round took over 25 minutes. The sample's mean is
+# offset to the whole mean measured here.
+set stride 16
 lassign [register_arrivals_ps clk] mean least most
 puts [format "Clock: clk registers arrive at %.1f ps mean, %.1f to %.1f ps" $mean $least $most]
+set sample_offset [expr {$mean - [lindex [register_arrivals_ps clk $stride] 0]}]
+puts [format "Clock: every %dth register, offset %.1f ps from the whole mean" $stride $sample_offset]
 
 # Each SRAM group hangs from the spine through a tap: a chain of buffers from the spine, down its channel, to
 # a driver at the group's clock pins. The plan clocks the SRAMs about 40 ps ahead of the registers, which
@@ -25,7 +30,14 @@ puts [format "Clock: clk registers arrive at %.1f ps mean, %.1f to %.1f ps" $mea
 set early 40.0
 set tolerance 8.0
 set target [expr {$mean - $early}]
-set spine [$block findNet clk_spine]
+
+# A second root buffer beside the trunk's root drives the spine across the channels to the tap heads. On the
+# trunk's own net the wire to all three channels gave the foot a 167 ps input slew at SS.
+lassign [staged_channel 1] trunk_x band_bottom spine_y
+set clk_net [[$block findBTerm clk] getNet]
+set core_top [um [[$block getCoreArea] yMax]]
+set spine_root [add_clock_buffer BUFx24_ASAP7_75t_SL clk_spine_root $clk_net clk_spine $trunk_x [expr {$core_top - 1.0}]]
+set spine [[$spine_root findITerm Y] getNet]
 
 set groups {}
 set channel_of {}
@@ -55,7 +67,7 @@ set chains {}
 set heads {}
 dict for {group pins} $groups {
   lassign [staged_channel [dict get $channel_of $group]] x band_bottom spine_y
-  set driver [add_clock_buffer BUFx8_ASAP7_75t_L clk_tap_${group}_driver $spine clk_tap_$group 0 0]
+  set driver [add_clock_buffer BUFx8_ASAP7_75t_SL clk_tap_${group}_driver $spine clk_tap_$group 0 0]
   set net [[$driver findITerm Y] getNet]
   foreach iterm $pins {
     $iterm connect $net
@@ -74,7 +86,7 @@ for {set round 0} {$round < 30} {incr round} {
   set done 1
 
   # The chains load the spine, which moves the registers too, so the target follows them
-  lassign [register_arrivals_ps clk] mean least most
+  set mean [expr {[lindex [register_arrivals_ps clk $stride] 0] + $sample_offset}]
   set target [expr {$mean - $early}]
   dict for {group pins} $groups {
     set arrival [iterm_arrival_ps $pins]
@@ -94,7 +106,7 @@ for {set round 0} {$round < 30} {incr round} {
       for {set i 0} {$i < $change} {incr i} {
         set head [lindex $stages 0]
         set n [llength $stages]
-        set stage [add_clock_buffer BUFx4f_ASAP7_75t_L clk_tap_${group}_stage$n $spine clk_tap_${group}_$n 0 0]
+        set stage [add_clock_buffer BUFx4f_ASAP7_75t_SL clk_tap_${group}_stage$n $spine clk_tap_${group}_$n 0 0]
         [$head findITerm A] disconnect
         [$head findITerm A] connect [[$stage findITerm Y] getNet]
         set stages [linsert $stages 0 $stage]
