@@ -24,9 +24,10 @@ PLACE_IN = flow/pbc_top/config.mk flow/lib/scan.tcl flow/pbc_top/scan.tcl flow/p
 CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl \
 	$(wildcard flow/pbc_top/*.sdc)
 ROUTE_IN = flow/pbc_top/backend.mk
+ECO_IN = flow/pbc_top/backend.mk flow/pbc_top/eco.tcl
 FINAL_IN = flow/pbc_top/backend.mk flow/pbc_top/final.tcl
 
-.PHONY: FORCE synth synth-units floorplan place cts grt route final check-place test-check-placed timing-place \
+.PHONY: FORCE synth synth-units floorplan place cts grt route eco final check-place test-check-placed timing-place \
 	power-sources
 FORCE:
 $(STAMPS)/%.sha: FORCE
@@ -68,9 +69,21 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	$(ORFS) route
 
+# Timing ECO on the routed database (flow/pbc_top/eco.tcl): repairs what routing left against extracted
+# parasitics and routes the changed nets again. The final stage reads its result as 5_route.odb, so the ECO's
+# own result is dated after that copy.
+eco: $(RESULTS)/5_4_eco.odb
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) PBC_ECO_IN=5_3_fillcell.odb PBC_ECO_OUT=5_4_eco.odb RUN_SCRIPT=flow/pbc_top/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $(RESULTS)/5_4_eco.odb
+
 # Fill, final database, GDS and the flow's own reports
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(STAMPS)/final.sha
 	$(ORFS) clean_finish
 	$(ORFS) finish
 

@@ -1,0 +1,112 @@
+# Timing ECO on the routed database
+#
+# Run by 'make eco' through the flow's run target, after detailed routing and filler placement. Reads the
+# routed database, extracts its parasitics with the platform's extraction rules and reads them for each
+# corner, repairs what is left of setup and hold, places only the new and resized cells, destroys the wires
+# of every net whose pins changed, and routes those nets again, globally and in detail. Writes
+# 5_4_eco.odb, which make then copies to 5_route.odb for the final stage.
+#
+# Environment: PBC_ECO_IN (the routed database, in the results folder), PBC_ECO_OUT.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(PBC_ECO_IN) 5_route.sdc
+source flow/pbc_top/setup.tcl
+set block [ord::get_db_block]
+
+# Constraints against the built tree, as in the clock stage
+set ::clock_tree_built 1
+read_sdc $::env(PBC_SDC_FILE)
+read_sdc flow/pbc_top/repair.sdc
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics, read for each corner in turn. Read once, the fast corner kept the slow corner's.
+proc read_extracted {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_corners {label} {
+  foreach corner $::env(CORNERS) {
+    puts "ECO: $label, corner $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -format end -digits 1
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -format end -digits 1
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+read_extracted 5_4_eco_before
+report_corners before
+
+# Each net's pins and the placement of their cells, to find the nets that the repair changes
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+set before [net_signatures]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed $inst
+  }
+}
+
+global_route -start_incremental
+repair_timing_helper
+# Only new and resized cells move
+foreach inst $fixed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every changed net, and route them again
+set after [net_signatures]
+set changed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "ECO: $changed nets changed"
+global_route -end_incremental
+if {$changed > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
+    -droute_end_iter 64 -verbose 1
+}
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+# Filler cells and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+read_extracted 5_4_eco_after
+report_corners after
+orfs_write_db $::env(RESULTS_DIR)/$::env(PBC_ECO_OUT)
