@@ -70,8 +70,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
 
 # Timing ECO on the routed database (flow/pbc_top/eco.tcl): repairs what routing left against extracted
-# parasitics and routes the changed nets again. The final stage reads its result as 5_route.odb, so the ECO's
-# own result is dated after that copy.
+# parasitics and routes the changed nets again, and copies its result to 5_route.odb, which the final stage
+# reads; the ECO's own result is dated after that copy. It is not yet in the chain of 'make final': no run
+# has called for it so far.
 eco: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/5_4_eco.odb
@@ -83,7 +84,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 
 # Fill, final database, GDS and the flow's own reports
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(STAMPS)/final.sha
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) clean_finish
 	$(ORFS) finish
 
