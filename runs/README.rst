@@ -70,3 +70,13 @@ r03, which gives it at FF.
      - not routed
      - about 10,900 at floorplan
      - `r05_spread_placement.rst <r05_spread_placement.rst>`_
+   * - r06
+     - c538230, 03ba4e1
+     - routed, final stage, whole sign-off run (timing from sign-off, extracted)
+     - +4.8
+     - 0.0
+     - -3.1 at FF
+     - 0
+     - 0 after 8 passes
+     - 12,252
+     - `r06_routed.rst <r06_routed.rst>`_
