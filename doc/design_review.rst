@@ -122,11 +122,10 @@ fixes are part of Specification and Interface.
      - SRAM clock pins about 40 ps ahead of their channel's registers, and
        delay cells on each write-register bit ahead of its fanout, with room
        for about 1,300 in each channel.
-     - Run r03: hold buffers are 3.6% of the cell area after the tree and
-       3.8% after global routing (r04), and the flow's hold slack at FF is
-       +4.4 ps with placement parasitics. The SRAM clocks came out 72 ps
-       ahead of the registers, not 40. Sign-off hold at FF on a routed
-       database is not run yet.
+     - Run r06, sign-off on the routed database: hold at FF closes at every
+       SRAM input; the only FF hold misses (-3.1 ps, 5 endpoints) are at
+       vertex input ports. Hold buffers are 4.07% of cell area, and the SRAM
+       clocks arrive 38 ps ahead of the register mean at every corner.
    * - R12
      - Ring ports have no time left in scan shift
      - With ``ring_clk`` at 5 ns in ``shift`` and a 5 ns budget each way,
@@ -134,9 +133,9 @@ fixes are part of Specification and Interface.
      - Serious
      - The 5 ns ring budget applies in ``func`` only, and in ``shift`` every
        port has 2.0 ns each way.
-     - Sign-off timing in shift on a routed database, not run yet. The SDC
-       of both modes passes ``signoff --early`` on the globally routed
-       database (r04).
+     - Run r06: sign-off timing in ``shift`` on the routed database meets
+       setup at every corner, with every port at 2.0 ns each way; its one
+       miss is the same FF hold at vertex inputs as in ``func``.
    * - R13
      - The clock cannot enter between clusters
      - The beat-1 cluster covers the middle of the north edge. A trunk down to
@@ -146,9 +145,10 @@ fixes are part of Specification and Interface.
      - An M6 spine over the macros at the height of the SRAM clock pins feeds
        the channels, and a trunk with reserved tracks descends the beat-1
        channel.
-     - Run r03: the structure is built, but insertion (530 ps at SS, 406 at
-       TT, 334 at FF) and skew over flops and SRAM pins (140, 115 and 100 ps)
-       miss their targets. Open.
+     - Run r06: the structure is built, in SLVT. Insertion is 457.8 ps at
+       SS, 362.5 at TT and 315.6 at FF, and skew over flops and SRAM pins
+       91.2, 84.3 and 85.8 ps, with extracted parasitics. Both miss their
+       targets but FF insertion. Open.
    * - R14
      - The grid has no M7 link, and a 40 um feed pitch misses 3% over the
        macros
@@ -158,9 +158,9 @@ fixes are part of Specification and Interface.
      - Moderate
      - Sparse M7 straps link M6 to M8, and the grid is fed at a 30 um pitch,
        about 1.8%.
-     - Sign-off ir at the typical corner on a routed database, not run yet.
-       The M7 link straps and the 30 um feed points are in the grid and in
-       the sign-off configuration.
+     - Run r06, sign-off ir on the routed database with the 66 feed points
+       of each rail: 9.23% on VDD and 11.08% on VSS, worst at the dedupe
+       SRAMs on the west edge. The estimate of 1.8% does not hold. Open.
    * - S1
      - A commit moves the write address in mid-block
      - The first fix for R6 loaded a new base into the writer at once. A

@@ -9,49 +9,51 @@ descriptor for each block. A register ring on its own clock programs it. The
 block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 1.0 GHz, with 18 SRAM macros.
 
-![Placed pbc_top](runs/pictures/pbc_top_placed.png)
+![Routed pbc_top](runs/pictures/pbc_top_routed_r06.png)
 
-The design is **not signed off**. The first full layout pass has taken the
-full-size netlist through scan, the clock structure, global routing and into
-detailed routing. No routed GDS exists yet, and `signoff run` has not yet run
-whole on a routed database. The RTL is frozen (see below).
+The design is **not signed off**. The full-size design is routed to GDS
+(run r06), and `signoff run` has run whole on it. Setup closes at every
+corner in both modes; hold misses by 3.1 ps at FF on five vertex inputs,
+ten pins break the slew limit, four clock pins break the clock slew limit,
+and static IR drop is 9.2% on VDD and 11.1% on VSS against 3%. Each miss
+is a row in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
 Each figure names the run that gave it; the runs name their commits.
-Run records are in [runs/](runs/README.rst). Clock figures are from the
-clocked database with placement parasitics, as `make measure` reads it.
+Run records are in [runs/](runs/README.rst). Timing is sign-off's, with
+parasitics extracted from the routed database; clock figures are from
+`make measure` on the same database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | +0.68 ps setup slack at global route, TNS 0 | r04 |
-| Clocked setup and hold | closed at SS and FF | SS setup +1.9 ps, FF hold +4.4 ps, placement parasitics | r03 |
-| Ring clock | 100 MHz, asynchronous | met at global route | r04 |
-| Scan shift | 200 MHz | not timed by sign-off yet (needs the routed database) | |
-| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; `signoff --early` passes sdc and constrained | r04 |
-| Clock insertion | at most 350 ps | **missed**: 530 ps at SS, 406 at TT, 334 at FF | r03 |
-| Clock skew, flops and SRAM pins | at most 80 ps | **missed**: 140 ps at SS, 115 at TT, 100 at FF | r03 |
-| SRAM clock ahead of the registers | about 40 ps | 72 ps at SS | r03 |
-| Hold buffers | under 10% of cell area | 3.81% (6,357 cells) after global route | r04 |
-| SLVT share | at most 32% of cells | 5.23% after global route | r04 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.8 ps setup at SS, TNS 0 (sign-off, func and shift) | r06 |
+| Clocked setup and hold | closed at SS and FF | setup met at every corner; **hold missed** by 3.1 ps at FF on 5 of 30,736 endpoints (vtx_data into the ingest register) | r06 |
+| Ring clock | 100 MHz, asynchronous | met (sign-off) | r06 |
+| Scan shift | 200 MHz | setup met in shift at every corner; the FF hold miss above is on the same vertex inputs | r06 |
+| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r06 |
+| Clock insertion | at most 350 ps | **missed** at SS and TT: 457.8 ps at SS, 362.5 at TT, 315.6 at FF | r06 |
+| Clock skew, flops and SRAM pins | at most 80 ps | **missed**: 91.2 ps at SS, 84.3 at TT, 85.8 at FF | r06 |
+| SRAM clock ahead of the registers | about 40 ps | 37.8 ps at SS, 38.1 at TT and FF | r06 |
+| Hold buffers | under 10% of cell area | 4.07% (6,833 cells) | r06 |
+| SLVT share | at most 32% of cells | 8.41% (7,405 of 88,043) | r06 |
 | Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
-| Routing | signals to M7, M8 and M9 for power | global route on M2 to M7, no overflow; detailed route not finished | r04 |
-| Static IR drop | within 3% per rail | not run yet (needs the routed database) | |
-| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668; shift simulation passes on the clocked netlist | r03 |
-| Reset | no control output unknown after reset | four-state simulation passes on the clocked netlist | r03 |
+| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing and lvs pass | r06 |
+| Static IR drop | within 3% per rail | **missed**: 9.23% on VDD, 11.08% on VSS, worst at the dedupe SRAMs | r06 |
+| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; shift simulation passes on the final netlist | r06 |
+| Reset | no control output unknown after reset | four-state simulation passes on the final netlist | r06 |
 | Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b |
 | Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b |
 | Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open, see below), 19 of 20 | sign-off function run on 76b267b |
 
-A whole `signoff run` on the clocked database (r04) passes lock, design,
-bench, coverage, gatesim (the bench on the synthesized and the clocked
-netlist, from three random starts and from all ones), size, equiv, rtl,
-structure, crossings, placement, macros, grid and goals. Every check that
-needs routed wires fails there, as it must. On the globally routed database,
-`signoff run --early` passes lock, placement, constrained, exceptions and
-sdc.
+The whole `signoff run` on the routed database (r06, 29 minutes at 10
+cores) passes lock, size, placement, structure, design, bench, grid,
+coverage, equiv, crossings, parasitics, corners, lvs, power, macros,
+gatesim, exceptions, constrained, sdc, routing, rtl, drc and goals. It
+fails slack, electrical, clocks and ir as above, and mutants stays open.
+Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
 ## RTL freeze
 
@@ -72,23 +74,18 @@ or a failing test.
 
 ## Open items
 
-- No routed GDS yet. Detailed routing of r04 left 39,769 violations after
-  its first pass and took about an hour for each pass at 8 threads, so it
-  was stopped in its second pass. The layout picture shows the cells packed
-  towards the middle of the core at a placement density of 0.62, with the
-  west and east edges nearly empty. Run r05 placed at 0.40, with the spine
-  split from the trunk: the logic now covers the whole core at -1.1 ps of
-  placed slack, but the spread tree reaches the registers about 90 ps
-  later (531 ps mean at SS before the taps). Its tap sizing, now measuring
-  every register in each round, was too slow to finish within the session,
-  so it has no routing yet.
-- Clock: insertion and skew miss their targets at every corner but FF
-  insertion. Six levels of BUFx12 below the foot, a clock gate and two
-  levels of its branch set the insertion near 440 ps at SS, and the
-  spine's single net gives the foot a 167 ps input slew. Remedies for the
-  next pass are in r03 and r04: a buffer for each spine branch, fewer and
-  stronger tree levels, and taps sized against the registers' arrival in
-  each round.
+- Static IR drop (r06) is three to four times its limit, worst at the
+  dedupe SRAMs on the west edge. The drop map has not been read yet.
+- Hold at FF (-3.1 ps, 5 endpoints), signal slew (10 pins at SS) and clock
+  slew (4 pins at TT, 60.4 ps against 60) are left for the timing ECO stage
+  (`make eco`, `flow/pbc_top/eco.tcl`), whose steps before detailed
+  routing have run once on a globally routed database and which has not
+  yet run on a routed one.
+- Clock: insertion misses at SS and TT, and skew by 4 to 11 ps. Registers
+  behind each clock-gate copy sit two buffer levels below it, and the tree
+  builder delays every other branch to match.
+- Detailed routing takes 3.5 hours at 8 threads (r06), mostly in its first
+  three passes on M2 pin access.
 - Mutants: the default draw catches 24 of 30 against a bar of 26, and stands
   in `signoff/pending`. The six survivors were each worked through from the
   ports, and no legal port sequence reaches them: four are logic that the
@@ -106,10 +103,8 @@ or a failing test.
 - `vtx_ready` is a register computed from the next state, with no skid buffer
   behind it: it falls in the cycle after any beat that may close a block, so
   no beat needs to be held.
-- Not yet run: the whole sign-off run on a routed database (parasitics,
-  slack at every corner in both modes, clocks, electrical, power, static IR
-  drop, routing, DRC and LVS), and the scan and reset simulations on the
-  final netlist.
+- Not yet run: `test-measure` on the final database, and the ECO stage on a
+  routed database.
 
 ## Using the repository
 
@@ -137,7 +132,8 @@ one of those flops moved behind a clock gate. The closing line counts the
 steps that passed and failed.
 
 The flow runs stage by stage: `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt`, `make route` and `make final`. Each stage runs again
+`make cts`, `make grt`, `make route` and `make final`. `make eco` is the
+timing ECO on the routed database, not yet in the chain of `make final`. Each stage runs again
 only when the content of its own inputs changes (`scripts/stamp.sh`), so a
 fresh checkout over an old build folder does not rerun the flow, while a
 clean build folder rebuilds every result from the committed files.
