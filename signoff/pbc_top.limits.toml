@@ -77,3 +77,9 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_cycles_per_vertex"
 max = 3.25
+
+# outline fixed at RTL freeze: 339.12 x 169.56 um die, 2:1 with the long side south, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 57500
+max = 57503
