@@ -120,9 +120,13 @@ proc staged_channel {beat} {
   return [list [expr {($west + $east) / 2}] $bottom [expr {($bottom + $top) / 2}]]
 }
 
-# Split a list of instance pins into groups of at most a given size by halving the longer side, in place
-proc split_by_location {iterms size} {
-  if {[llength $iterms] <= $size} {
+# Split a list of instance pins into groups of at most a given size, and at most a given extent in microns
+# along either side (default: no limit), by halving the longer side, in place
+proc split_by_location {iterms size {extent 1e9}} {
+  if {[llength $iterms] == 0} {
+    return {}
+  }
+  if {[llength $iterms] == 1} {
     return [list $iterms]
   }
   set xs {}
@@ -134,6 +138,9 @@ proc split_by_location {iterms size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && [um [expr {max($width, $height)}]] <= $extent} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach iterm $iterms {
@@ -144,13 +151,13 @@ proc split_by_location {iterms size} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $extent] \
+    [split_by_location [lrange $sorted $half end] $size $extent]]
 }
 
-# Give a clock gate's registers to copies of the gate, each serving one local group, and place each gate at
-# its group's centre. Returns the number of copies made.
-proc clone_clock_gate {gate size} {
+# Give a clock gate's registers to copies of the gate, each serving one local group of at most a given size
+# and extent, and place each gate at its group's centre. Returns the number of copies made.
+proc clone_clock_gate {gate size {extent 1e9}} {
   set block [ord::get_db_block]
   set out [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -159,7 +166,7 @@ proc clone_clock_gate {gate size} {
       lappend sinks $iterm
     }
   }
-  set groups [split_by_location $sinks $size]
+  set groups [split_by_location $sinks $size $extent]
   place_near $gate {*}[pins_centre [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -179,3 +186,128 @@ proc clone_clock_gate {gate size} {
   }
   return $index
 }
+
+# Give the flops and latches among a net's loads to local group drivers: each group of at most a given size
+# and extent, split by location, gets a buffer of the given master at its centre, on a net of its own. The
+# other loads stay. Returns the drivers.
+proc group_flop_loads {net master_name size extent prefix} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend flops $iterm
+  }
+  set drivers {}
+  set index 0
+  foreach group [split_by_location $flops $size $extent] {
+    set driver [add_clock_buffer $master_name ${prefix}_$index $net ${prefix}_$index 0 0]
+    set out [[$driver findITerm Y] getNet]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    place_near $driver {*}[pins_centre $group]
+    lappend drivers $driver
+    incr index
+  }
+  return $drivers
+}
+
+# The local group drivers of a clock below its tree: the clock gates and the group buffers (named after
+# prefix) that the clock reaches. Returns {instance input output} triples of odb objects.
+proc group_drivers {clock prefix} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set pins {CLK GCLK}
+    } elseif {[string match ${prefix}_* [$inst getName]]} {
+      set pins {A Y}
+    } else {
+      continue
+    }
+    set input [$inst findITerm [lindex $pins 0]]
+    set pin [sta::find_pin "[$inst getName]/[lindex $pins 0]"]
+    if {$clock ni [lmap c [get_property $pin clocks] {get_property $c name}]} continue
+    lappend drivers [list $inst $input [$inst findITerm [lindex $pins 1]]]
+  }
+  return $drivers
+}
+
+# The tree's leaf buffers above a clock's group drivers, each with the outputs of the drivers it feeds, as
+# {instance input outputs} triples of odb objects
+proc leaf_units {drivers} {
+  set members {}
+  foreach driver $drivers {
+    lassign $driver inst input output
+    set leaf ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || [[$leaf getMaster] getName] ni [list $::env(CTS_BUF_LIST)]} continue
+    dict lappend members [$leaf getName] $output
+  }
+  set units {}
+  dict for {name outputs} $members {
+    set leaf [[ord::get_db_block] findInst $name]
+    lappend units [list $leaf [$leaf findITerm A] $outputs]
+  }
+  return $units
+}
+
+# Delay the early units of a clock's tree with buffers at their inputs. A unit is a cell of the clock path
+# with the group drivers' outputs that it reaches: a group driver with its own output, or a leaf buffer with
+# the drivers below it. A unit's arrival is the mean over those outputs. In each round, every unit that is
+# reached earlier than the reference (the given percentile of all units' arrivals) by more than the given
+# share of a stage gets one more buffer of the given master, placed beside it. The stage's delay starts at an
+# estimate and follows the measured mean. Returns the number of buffers added.
+proc balance_units {units label master percentile share rounds {stage 20.0}} {
+  set added 0
+  set last {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach unit $units {
+      set sum 0.0
+      foreach output [lindex $unit 2] {
+        set sum [expr {$sum + [iterm_arrival_ps [list $output]]}]
+      }
+      lappend arrivals [expr {$sum / [llength [lindex $unit 2]]}]
+    }
+    # The stage delay follows the units padded in the last round
+    if {$last ne {}} {
+      set sum 0.0
+      foreach {index before} $last {
+        set sum [expr {$sum + [lindex $arrivals $index] - $before}]
+      }
+      set stage [expr {max(5.0, $sum / ([llength $last] / 2))}]
+    }
+    set sorted [lsort -real $arrivals]
+    set reference [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
+    puts [format "Clock: %s round %d, %d units from %.1f to %.1f ps, reference %.1f ps, stage %.1f ps" \
+      $label $round [llength $units] [lindex $sorted 0] [lindex $sorted end] $reference $stage]
+    set last {}
+    set index 0
+    foreach unit $units arrival $arrivals {
+      lassign $unit inst input outputs
+      if {$reference - $arrival > $share * $stage} {
+        set net [$input getNet]
+        set pad [add_clock_buffer $master clk_pad_$::pbc_clock_pads $net clk_pad_$::pbc_clock_pads 0 0]
+        incr ::pbc_clock_pads
+        $input disconnect
+        $input connect [[$pad findITerm Y] getNet]
+        set box [$inst getBBox]
+        place_near $pad [um [$box xMin]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend last $index $arrival
+        incr added
+      }
+      incr index
+    }
+    if {$last eq {}} break
+  }
+  return $added
+}
+set ::pbc_clock_pads 0

@@ -12,7 +12,22 @@ proc read_constraints {} {
   read_sdc flow/pbc_top/repair.sdc
   estimate_parasitics -placement
 }
+
+# Put the trunk's root back under the clk pin. The tree builder moves the driver of the net that it builds on
+# to the sinks' centre, which left 85 um of wire on the port's own driver (66 ps at SS).
+lassign [staged_channel 1] trunk_x band_bottom spine_y
+set core_top [um [[$block getCoreArea] yMax]]
+place_near [$block findInst clk_trunk_root] $trunk_x [expr {$core_top - 1.0}]
 read_constraints
+
+# Pad the early branches of the tree, first at its leaf buffers and then at single group drivers, up to the
+# third quartile of the group drivers' arrivals. The tree builder left them 60 to 80 ps apart at SS with
+# placement parasitics (the record of run r07).
+set drivers [group_drivers clk clk_group]
+set pads [balance_units [leaf_units $drivers] "clk leaves" BUFx4f_ASAP7_75t_SL 75 0.5 3]
+set units [lmap driver $drivers {list [lindex $driver 0] [lindex $driver 1] [list [lindex $driver 2]]}]
+incr pads [balance_units $units "clk drivers" BUFx4f_ASAP7_75t_SL 75 1.0 2]
+puts "Clock: $pads pad buffers below the tree of clk"
 
 # The registers' arrivals below the tree, at the worst loaded corner. The tap rounds below measure every
 # 16th register only: measuring all 12,693 in every round took over 25 minutes. The sample's mean is
@@ -32,10 +47,8 @@ set tolerance 8.0
 set target [expr {$mean - $early}]
 
 # A second root buffer beside the trunk's root drives the spine across the channels to the tap heads. On the
-# trunk's own net the wire to all three channels gave the foot a 167 ps input slew at SS.
-lassign [staged_channel 1] trunk_x band_bottom spine_y
+# trunk's own net the wire to all three channels gave the trunk a 167 ps slew at SS in an earlier run.
 set clk_net [[$block findBTerm clk] getNet]
-set core_top [um [[$block getCoreArea] yMax]]
 set spine_root [add_clock_buffer BUFx24_ASAP7_75t_SL clk_spine_root $clk_net clk_spine $trunk_x [expr {$core_top - 1.0}]]
 set spine [[$spine_root findITerm Y] getNet]
 
