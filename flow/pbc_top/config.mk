@@ -49,6 +49,10 @@ export PDN_TCL            = flow/pbc_top/pdn.tcl
 # into the middle and left the west and east edges empty, and detailed routing met 40,000 violations in
 # its first pass. 0.40 spreads them over the whole core.
 export PLACE_DENSITY         = 0.40
+# One site of padding each side at legalization keeps neighbouring cells' M1 pins apart, so that their M2
+# access points do not meet end to end: end-of-line keep-out on M2 was the largest class of r06's first
+# detailed-routing pass (8,880 of 35,316 violations).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = flow/pbc_top/scan.tcl
 export POST_DETAIL_PLACE_TCL = flow/pbc_top/place.tcl
 

@@ -2,9 +2,9 @@
 #
 # Run by 'make eco' through the flow's run target, after detailed routing and filler placement. Reads the
 # routed database, extracts its parasitics with the platform's extraction rules and reads them for each
-# corner, repairs what is left of setup and hold, places only the new and resized cells, destroys the wires
-# of every net whose pins changed, and routes those nets again, globally and in detail. Writes
-# 5_4_eco.odb, which make then copies to 5_route.odb for the final stage.
+# corner, repairs what is left of slew, capacitance, setup and hold, places only the new and resized cells,
+# destroys the wires of every net whose pins changed, and routes those nets again, globally and in detail.
+# Writes 5_4_eco.odb, which make then copies to 5_route.odb for the final stage.
 #
 # Environment: PBC_ECO_IN (the routed database, in the results folder), PBC_ECO_OUT.
 
@@ -71,6 +71,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design_helper
+# The hold margin here is smaller than the earlier stages' (backend.mk), since the wires are extracted
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper
 # Only new and resized cells move
 foreach inst $fixed {
