@@ -23,7 +23,7 @@ FLOORPLAN_IN = flow/pbc_top/config.mk $(filter-out flow/lib/clock.tcl flow/lib/s
 PLACE_IN = flow/pbc_top/config.mk flow/lib/scan.tcl flow/pbc_top/scan.tcl flow/pbc_top/place.tcl
 CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl \
 	$(wildcard flow/pbc_top/*.sdc)
-ROUTE_IN = flow/pbc_top/backend.mk
+ROUTE_IN = flow/pbc_top/backend.mk flow/pbc_top/global_route.tcl
 ECO_IN = flow/pbc_top/backend.mk flow/pbc_top/eco.tcl
 FINAL_IN = flow/pbc_top/backend.mk flow/pbc_top/final.tcl
 
@@ -70,9 +70,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
 
 # Timing ECO on the routed database (flow/pbc_top/eco.tcl): repairs what routing left against extracted
-# parasitics and routes the changed nets again, and copies its result to 5_route.odb, which the final stage
-# reads; the ECO's own result is dated after that copy. It is not yet in the chain of 'make final': no run
-# has called for it so far.
+# parasitics at every corner, places only the new cells and routes the changed nets again. It reads the
+# router's own result with fill (5_3_fillcell.odb), so that it can run again on the same input, and copies its
+# result to 5_route.odb, which the final stage reads; the ECO's own result is dated after that copy.
 eco: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	rm -f $(RESULTS)/5_4_eco.odb
@@ -82,19 +82,19 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $(RESULTS)/5_4_eco.odb
 
-# Fill, final database, GDS and the flow's own reports
+# Fill, final database, GDS and the flow's own reports, after the ECO
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(STAMPS)/final.sha
 	$(ORFS) clean_finish
 	$(ORFS) finish
 
 # Whole sign-off: every stage from the RTL, the sign-off command, then the project's own checks on the final
-# netlist and database. Each step runs whatever the others give, and the target fails if any failed.
+# netlist and database, and the hand-off views with their checks. Each step runs whatever the others give, and the target fails if any failed.
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/pbc_top.toml || status=1; \
-	for check in scan-sim test-scan-sim xprop-sim test-xprop-sim measure test-measure; do \
+	for check in scan-sim test-scan-sim xprop-sim test-xprop-sim measure test-measure views test-views; do \
 		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -130,6 +130,35 @@ timing-place: $(RESULTS)/3_place.odb
 power-sources: $(RESULTS)/2_floorplan.odb
 	PBC_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl | grep '^sources' > $(REPORTS)/power_sources.toml
 	@echo "Feed points written to $(REPORTS)/power_sources.toml"
+
+# Static drop of a trial grid on a database, with a sign-off run's instance power, as an estimate for sizing
+# the grid before routing. GRID_PDN names a grid script to build in place of the database's own. The
+# resistances are the kit's sheet and cut values (ohms a square and a cut) that the sign-off drop uses.
+GRID_ODB ?= $(RESULTS)/3_place.odb
+GRID_PDN ?=
+GRID_POWER ?= build/signoff/pbc_top/power/instances.tsv
+GRID_OUT ?= build/grid_trial
+KIT_OHMS = V0 0.0 M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8 \
+	M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3 Pad 0.401
+.PHONY: grid-trial clock-breakdown
+grid-trial:
+	mkdir -p $(GRID_OUT)
+	TRIAL_ODB=$(GRID_ODB) TRIAL_PDN=$(GRID_PDN) TRIAL_POWER=$(GRID_POWER) TRIAL_CONFIG=signoff/pbc_top.toml \
+		TRIAL_LIMITS=signoff/pbc_top.limits.toml "TRIAL_OHMS=$(KIT_OHMS)" TRIAL_OUT=$(GRID_OUT) \
+		PBC_MACRO_HALO=2 $(OPENROAD) scripts/grid_trial.tcl | tee $(GRID_OUT)/grid_trial.log
+	grep -q "Percentage drop" $(GRID_OUT)/grid_trial.log
+
+# Clock insertion of clk by segment at each corner, on extracted parasitics where BREAKDOWN_SPEF_DIR holds
+# them (CORNER.spef), else on placement parasitics
+BREAKDOWN_ODB ?= $(RESULTS)/6_final.odb
+BREAKDOWN_SPEF_DIR ?=
+clock-breakdown:
+	mkdir -p $(MEASURE)
+	for corner in $(MEASURE_CORNERS); do \
+		MEASURE_ODB=$(BREAKDOWN_ODB) MEASURE_CORNER=$$corner MEASURE_OUT=$(MEASURE)/clock_breakdown_$$corner.txt \
+		$(if $(BREAKDOWN_SPEF_DIR),MEASURE_SPEF=$(BREAKDOWN_SPEF_DIR)/$$corner.spef) \
+		$(OPENROAD) scripts/clock_breakdown.tcl || exit 1; \
+	done
 
 # Picture of a stage's database
 image-%: $(RESULTS)/%.odb
@@ -233,3 +262,84 @@ test-xprop-sim:
 		--build $(GATESIM)/tests/unreset_output > $(GATESIM)/tests/unreset_output.log
 	grep -q "FAIL: vtx_ready is x" $(GATESIM)/tests/unreset_output.log
 	@echo "The reset check failed on the unreset vtx_ready flop, as it must"
+
+# Hand-off views of a routed database: GDS, abstract, timing models, netlists, parasitics, constraints, pin file
+# and the sign-off reports, then a check of each. Every input can be named on the command line; the reports and
+# parasitics must come from the sign-off run that judged this database and GDS, which collect.py holds to the
+# report's own record of its inputs.
+VIEWS_OUT ?= build/views
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_SPEF_DIR ?= build/signoff/pbc_top/parasitics
+VIEWS_REPORT ?= build/signoff/pbc_top/report.json
+VIEWS_TIMING_DIR ?= build/signoff/pbc_top/timing
+VIEWS_CORNERS ?= SS TT FF
+VIEWS_OPENROAD = openroad -no_init -threads 4 -exit
+VIEWS_PYTHON = FLOW_HOME=$(FLOW_HOME) openroad -python -no_init -threads 4
+VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_OUT)/pbc_top_$(corner).lib)
+
+.PHONY: views views-build views-check test-views
+views: views-build
+	$(MAKE) --no-print-directory views-check
+
+# The models are timed without the input drivers of func.sdc, since write_timing_model would count the
+# driver of the clock port into every arc. A driving cell cannot be unset in a session, so each model reads a
+# copy of func.sdc without that line.
+views-build:
+	@case "$(VIEWS_OUT)" in *..*|build/flow|build/flow/*|build/signoff|build/signoff/*) \
+		echo "views: VIEWS_OUT must not be in the flow's or sign-off's folders"; exit 1;; \
+		build/?*) ;; *) echo "views: VIEWS_OUT must be a folder under build/"; exit 1;; esac
+	rm -rf $(VIEWS_OUT)
+	mkdir -p $(VIEWS_OUT)/work
+	python3 scripts/views/collect.py --config signoff/pbc_top.toml --odb $(VIEWS_ODB) --gds $(VIEWS_GDS) \
+		--spef-dir $(VIEWS_SPEF_DIR) --corners '$(VIEWS_CORNERS)' --report $(VIEWS_REPORT) \
+		--timing-dir $(VIEWS_TIMING_DIR) --out $(VIEWS_OUT)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) $(VIEWS_OPENROAD) scripts/views/abstract.tcl
+	$(VIEWS_PYTHON) scripts/views/pin_file.py $(VIEWS_ODB) $(VIEWS_OUT)/pbc_top_pins.csv
+	test $$(grep -c '^set_driving_cell ' flow/pbc_top/func.sdc) -eq 1
+	grep -v '^set_driving_cell ' flow/pbc_top/func.sdc > $(VIEWS_OUT)/work/func_models.sdc
+	for corner in $(VIEWS_CORNERS); do \
+		VIEWS_CORNER=$$corner VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_OUT)/pbc_top_$$corner.spef \
+		VIEWS_SDC=$(VIEWS_OUT)/work/func_models.sdc VIEWS_LIB=$(VIEWS_OUT)/pbc_top_$$corner.lib \
+		$(VIEWS_OPENROAD) scripts/views/timing_model.tcl || exit 1; \
+	done
+
+# Abstract, models and netlists against the database, the pin file and the port budgets
+views-check:
+	status=0; \
+	$(VIEWS_PYTHON) scripts/views/check_lef.py $(VIEWS_OUT)/pbc_top.lef $(VIEWS_ODB) $(VIEWS_OUT)/pbc_top_pins.csv \
+		|| { echo "make views: the abstract check failed"; status=1; }; \
+	$(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/work $(VIEWS_MODELS) \
+		|| { echo "make views: the timing model check failed"; status=1; }; \
+	$(VIEWS_PYTHON) scripts/views/check_netlist.py $(VIEWS_ODB) $(VIEWS_OUT)/pbc_top.v \
+		|| { echo "make views: the logical netlist check failed"; status=1; }; \
+	$(VIEWS_PYTHON) scripts/views/check_netlist.py --supplies $(VIEWS_ODB) $(VIEWS_OUT)/pbc_top_pg.v \
+		|| { echo "make views: the netlist check with supplies failed"; status=1; }; \
+	exit $$status
+
+# Show that each views check fails on a broken view: an abstract with two south pins swapped, an SS model
+# without vtx_valid, an SS model with a slow clock-to-output arc on vtx_ready, and a netlist without a macro
+test-views:
+	@test -f $(VIEWS_OUT)/pbc_top.lef || { echo "test-views: no views in $(VIEWS_OUT), run make views first"; exit 1; }
+	mkdir -p $(VIEWS_OUT)/tests
+	python3 tests/cases/swap_lef_pins.py $(VIEWS_OUT)/pbc_top.lef $(VIEWS_OUT)/tests/swapped_pins.lef
+	! $(VIEWS_PYTHON) scripts/views/check_lef.py $(VIEWS_OUT)/tests/swapped_pins.lef $(VIEWS_ODB) \
+		$(VIEWS_OUT)/pbc_top_pins.csv > $(VIEWS_OUT)/tests/swapped_pins.log
+	grep -q "FAIL: south edge: vtx_data\[1\] stands at place 0 where the pin file has vtx_data\[0\]" \
+		$(VIEWS_OUT)/tests/swapped_pins.log
+	python3 tests/cases/break_model.py --mode drop-port --port vtx_valid $(VIEWS_OUT)/pbc_top_SS.lib \
+		$(VIEWS_OUT)/tests/dropped_port.lib
+	! $(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/tests/work \
+		SS=$(VIEWS_OUT)/tests/dropped_port.lib > $(VIEWS_OUT)/tests/dropped_port.log
+	grep -q "FAIL: SS: port vtx_valid of the database is missing from the model" $(VIEWS_OUT)/tests/dropped_port.log
+	python3 tests/cases/break_model.py --mode slow-arc --port vtx_ready $(VIEWS_OUT)/pbc_top_SS.lib \
+		$(VIEWS_OUT)/tests/slow_arc.lib
+	! $(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/tests/work \
+		SS=$(VIEWS_OUT)/tests/slow_arc.lib > $(VIEWS_OUT)/tests/slow_arc.log
+	grep -q "FAIL: SS: vtx_ready setup against clk: .* outside its window" $(VIEWS_OUT)/tests/slow_arc.log
+	python3 tests/cases/drop_macro.py $(VIEWS_OUT)/pbc_top.v $(VIEWS_OUT)/tests/dropped_macro.v
+	! $(VIEWS_PYTHON) scripts/views/check_netlist.py $(VIEWS_ODB) $(VIEWS_OUT)/tests/dropped_macro.v \
+		> $(VIEWS_OUT)/tests/dropped_macro.log
+	grep -q "FAIL: macro u_index_store.g_half\[0\].u_rf.u_macro (fakeregfile_128x64) is missing" \
+		$(VIEWS_OUT)/tests/dropped_macro.log
+	@echo "Each views check failed on its broken view, as it must"

@@ -157,6 +157,17 @@ model), `make synth-units` (cell count of each unit), `make timing-place`
 `signoff/pbc_top.toml` lists) and `make image-STAGE` (a picture of a
 stage's database).
 
+`make views` writes the block's hand-off views of the final database into
+`build/views/`: the GDS, an abstract LEF, a Liberty model at SS, TT and FF,
+the logical netlist and the one with supplies, the sign-off SPEF and SDC, the
+pin file, and the sign-off reports with a summary. It then checks the
+abstract, the models and the netlists against the database, the pin file and
+the port budgets; `make test-views` shows each check failing on a broken
+view. `VIEWS_ODB`, `VIEWS_GDS`, `VIEWS_SPEF_DIR`, `VIEWS_REPORT`,
+`VIEWS_TIMING_DIR` and `VIEWS_OUT` name other inputs, which must be the ones
+a sign-off run judged. The models carry no derates, since
+`write_timing_model` sets them aside.
+
 ## Layout of the repository
 
 | Folder | Contents |
