@@ -234,8 +234,8 @@ proc group_drivers {clock prefix} {
   return $drivers
 }
 
-# The tree's leaf buffers above a clock's group drivers, each with the outputs of the drivers it feeds, as
-# {instance input outputs} triples of odb objects
+# The tree builder's leaf buffers (clkbuf_*) above a clock's group drivers, each with the outputs of the
+# drivers it feeds, as {instance input outputs} triples of odb objects
 proc leaf_units {drivers} {
   set members {}
   foreach driver $drivers {
@@ -246,7 +246,7 @@ proc leaf_units {drivers} {
         set leaf [$iterm getInst]
       }
     }
-    if {$leaf eq "" || [[$leaf getMaster] getName] ni [list $::env(CTS_BUF_LIST)]} continue
+    if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} continue
     dict lappend members [$leaf getName] $output
   }
   set units {}
@@ -264,6 +264,9 @@ proc leaf_units {drivers} {
 # share of a stage gets one more buffer of the given master, placed beside it. The stage's delay starts at an
 # estimate and follows the measured mean. Returns the number of buffers added.
 proc balance_units {units label master percentile share rounds {stage 20.0}} {
+  if {$units eq {}} {
+    error "Clock: no units to balance for $label"
+  }
   set added 0
   set last {}
   for {set round 0} {$round < $rounds} {incr round} {

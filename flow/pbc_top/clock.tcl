@@ -18,6 +18,14 @@ proc read_constraints {} {
 lassign [staged_channel 1] trunk_x band_bottom spine_y
 set core_top [um [[$block getCoreArea] yMax]]
 place_near [$block findInst clk_trunk_root] $trunk_x [expr {$core_top - 1.0}]
+
+# Upsize the tree's buffers to BUFx16f. The tree builder sizes for its own delay model, and its heavier
+# branches came late: on the first r07 tree the latest flop came 19 ps earlier, and the earliest stayed.
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*clk_trunk* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  }
+}
 read_constraints
 
 # Pad the early branches of the tree, first at its leaf buffers and then at single group drivers, up to the
@@ -39,17 +47,20 @@ set sample_offset [expr {$mean - [lindex [register_arrivals_ps clk $stride] 0]}]
 puts [format "Clock: every %dth register, offset %.1f ps from the whole mean" $stride $sample_offset]
 
 # Each SRAM group hangs from the spine through a tap: a chain of buffers from the spine, down its channel, to
-# a driver at the group's clock pins. The plan clocks the SRAMs about 40 ps ahead of the registers, which
-# covers most of the hold needed at their inputs. Chains are lengthened or shortened a stage at a time until
-# every tap arrives within 8 ps of that target.
-set early 40.0
+# a driver at the group's clock pins. The SRAMs are clocked 25 ps ahead of the registers' mean, near the
+# earliest registers, so that the skew over flops and SRAM pins is the flops' own; the plan's 40 ps would have
+# added 15 ps to it, and hold repair covers the SRAM inputs with delay cells instead. Chains are lengthened
+# or shortened a stage at a time until every tap arrives within 8 ps of that target.
+set early 25.0
 set tolerance 8.0
 set target [expr {$mean - $early}]
 
-# A second root buffer beside the trunk's root drives the spine across the channels to the tap heads. On the
-# trunk's own net the wire to all three channels gave the trunk a 167 ps slew at SS in an earlier run.
-set clk_net [[$block findBTerm clk] getNet]
-set spine_root [add_clock_buffer BUFx24_ASAP7_75t_SL clk_spine_root $clk_net clk_spine $trunk_x [expr {$core_top - 1.0}]]
+# A second root buffer beside the trunk's root, fed from the trunk, drives the spine across the channels to the
+# tap heads. On the trunk's own net the wire to all three channels gave the trunk a 167 ps slew at SS in an
+# earlier run, and fed from the clk port beside the trunk's root it slowed the port's driver, and every
+# register with it, by 21 to 24 ps.
+set trunk_net [[[$block findInst clk_trunk_root] findITerm Y] getNet]
+set spine_root [add_clock_buffer BUFx24_ASAP7_75t_SL clk_spine_root $trunk_net clk_spine $trunk_x [expr {$core_top - 1.0}]]
 set spine [[$spine_root findITerm Y] getNet]
 
 set groups {}

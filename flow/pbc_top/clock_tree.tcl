@@ -1,11 +1,11 @@
 # Clock structure ahead of the tree builder
 #
 # clk enters at the middle of the north edge, above the beat 1 channel. One root buffer there drives the
-# trunk. Another, added after the tree, drives the spine, which runs across the staged band at the height of
-# the SRAM clock pins to the three channels. Every register hangs from a local group driver, and the tree
-# builder balances one tree from the trunk over the group drivers. The SRAM clock pins are taken off the net here and hung on taps from the spine after the tree is built
-# (clock.tcl), so that the builder neither puts them on a macro tree of their own nor balances them
-# against the registers.
+# trunk. Another beside it, added after the tree and fed from the trunk, drives the spine, which runs across
+# the staged band at the height of the SRAM clock pins to the three channels. Every register hangs from a
+# local group driver, and the tree builder balances one tree from the trunk over the group drivers. The SRAM
+# clock pins are taken off the net here and hung on taps from the spine after the tree is built (clock.tcl),
+# so that the builder neither puts them on a macro tree of their own nor balances them against the registers.
 
 source flow/pbc_top/setup.tcl
 set block [ord::get_db_block]
