@@ -47,12 +47,14 @@ set sample_offset [expr {$mean - [lindex [register_arrivals_ps clk $stride] 0]}]
 puts [format "Clock: every %dth register, offset %.1f ps from the whole mean" $stride $sample_offset]
 
 # Each SRAM group hangs from the spine through a tap: a chain of buffers from the spine, down its channel, to
-# a driver at the group's clock pins. The SRAMs are clocked 25 ps ahead of the registers' mean, near the
-# earliest registers, so that the skew over flops and SRAM pins is the flops' own; the plan's 40 ps would have
-# added 15 ps to it, and hold repair covers the SRAM inputs with delay cells instead. Chains are lengthened
-# or shortened a stage at a time until every tap arrives within 8 ps of that target.
-set early 25.0
-set tolerance 8.0
+# a driver at the group's clock pins. The SRAMs are clocked 15 ps ahead of the registers' mean at SS, so that
+# at every corner they stay near the earliest registers and the skew over flops and SRAM pins is about the
+# flops' own. The taps gain on the tree towards FF: 25 ps at SS became 35 ps at FF, which missed the skew by
+# 3 ps there. The plan's 40 ps would have added more, and hold repair covers the SRAM inputs with delay cells
+# instead. Chains are lengthened or shortened a stage at a time until every tap arrives within 5 ps of that
+# target.
+set early 15.0
+set tolerance 5.0
 set target [expr {$mean - $early}]
 
 # A second root buffer beside the trunk's root, fed from the trunk, drives the spine across the channels to the
