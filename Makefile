@@ -144,7 +144,7 @@ KIT_OHMS = V0 0.0 M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4
 grid-trial:
 	mkdir -p $(GRID_OUT)
 	TRIAL_ODB=$(GRID_ODB) TRIAL_PDN=$(GRID_PDN) TRIAL_POWER=$(GRID_POWER) TRIAL_CONFIG=signoff/pbc_top.toml \
-		TRIAL_LIMITS=signoff/pbc_top.limits.toml "TRIAL_OHMS=$(KIT_OHMS)" TRIAL_OUT=$(GRID_OUT) \
+		TRIAL_LIMITS=signoff/pbc_top.limits.toml TRIAL_OHMS="$(KIT_OHMS)" TRIAL_OUT=$(GRID_OUT) \
 		PBC_MACRO_HALO=2 $(OPENROAD) scripts/grid_trial.tcl | tee $(GRID_OUT)/grid_trial.log
 	grep -q "Percentage drop" $(GRID_OUT)/grid_trial.log
 

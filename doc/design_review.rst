@@ -147,8 +147,11 @@ fixes are part of Specification and Interface.
        channel.
      - Run r06: the structure is built, in SLVT. Insertion is 457.8 ps at
        SS, 362.5 at TT and 315.6 at FF, and skew over flops and SRAM pins
-       91.2, 84.3 and 85.8 ps, with extracted parasitics. Both miss their
-       targets but FF insertion. Open.
+       91.2, 84.3 and 85.8 ps, with extracted parasitics. Run r07, clock
+       stage with placement parasitics: every flop one level below a local
+       gate copy or group buffer, insertion 339.9, 283.1 and 254.8 ps,
+       skew 76.0, 78.9 and 82.9 ps. Open: skew at FF and the routed
+       figures.
    * - R14
      - The grid has no M7 link, and a 40 um feed pitch misses 3% over the
        macros
@@ -160,7 +163,12 @@ fixes are part of Specification and Interface.
        about 1.8%.
      - Run r06, sign-off ir on the routed database with the 66 feed points
        of each rail: 9.23% on VDD and 11.08% on VSS, worst at the dedupe
-       SRAMs on the west edge. The estimate of 1.8% does not hold. Open.
+       SRAMs on the west edge. Cause (run r07): the current spread sideways
+       on 0.12 um M5 and 0.288 um M6 straps between M7 straps 21.6 um and
+       M8 straps 30 um apart, not in the vias. With dense M5 and M6 over
+       the SRAMs and M7 and M8 dense and wide, the grid solves to 1.33% and
+       1.79% on the r07 database (an estimate). Open until sign-off judges a
+       routed database with it.
    * - S1
      - A commit moves the write address in mid-block
      - The first fix for R6 loaded a new base into the writer at once. A

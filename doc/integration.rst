@@ -5,29 +5,43 @@ Komarno-PBC (``pbc_top``) is delivered as a hard macro, and the GPU places two
 identical copies of it, one for each geometry pipeline. This page tells you
 what you receive and what the block needs from the GPU top. The ports and
 registers are specified in Interface, and the design behind them in
-Specification. The figures here are planned estimates, and the sign-off
-reports replace them with measured ones.
+Specification. Each figure here names the run that gave it, and the sign-off
+reports of the views replace them.
 
 Deliverables
 ------------
 
+``make views`` writes the views of the final database into ``build/views/``
+and checks each against the database before you receive it.
+
 .. table:: Hand-off views
 
-   ===================  =============================================================
-   View                 Content
-   ===================  =============================================================
-   GDS                  The complete layout of the block
-   LEF abstract         Outline, pins with their layers, blockages and the M9 straps
-   Liberty model        Timing arcs of the ports, for timing the GPU top
-   Netlist              The final gate-level netlist, for simulation and equivalence
-   SPEF                 Extracted parasitics, for flat timing of the GPU top
-   SDC                  The block's constraints by mode
-   Pin file             Side, position and layer of every pin
-   ===================  =============================================================
+   ===================================  ==================================================================
+   File                                 Content
+   ===================================  ==================================================================
+   ``pbc_top.gds``                      The complete layout of the block, as sign-off reads it
+   ``pbc_top.lef``                      Abstract: outline, every signal pin on its side and layer, the
+                                        M9 supply pins, and obstructions over the used layers
+   ``pbc_top_SS.lib``, ``_TT``, ``_FF`` Timing models, one corner each, with setup, hold and
+                                        clock-to-output of every port against ``clk`` and ``ring_clk``
+   ``pbc_top.v``, ``pbc_top_pg.v``      Logical netlist, and the netlist with supply pins for your LVS
+   ``pbc_top_SS.spef``, ``_TT``, ``_FF`` Extracted parasitics of the sign-off run, for flat timing
+   ``sdc/``                             The block's constraints, ``func`` and ``shift``
+   ``pbc_top_pins.csv``                 Name, direction, side, layer and position of every pin, in the
+                                        order of the neighbours' ports along each edge
+   ``signoff/``                         The sign-off reports of the run the views come from, with its
+                                        verdict line and figures
+   ===================================  ==================================================================
 
-The sign-off reports come with the views. The Liberty model carries the
-block's clock insertion, about 320 ps planned and at most 350 ps, in its arcs.
-Its SRAM paths rest on typical views with a 10% derate and are estimates.
+Each model is written in a session of its own corner, so the fast model
+carries the fast clock-to-output. The models carry no derates:
+``write_timing_model`` sets the constraints' derates aside, and on the vertex
+inputs the FF model reads hold 28 ps kinder than the block's own sign-off
+(+24.9 against -3.1 ps on ``vtx_data[30]`` in run r06). Apply your own derate
+or margin at the ports when you time the GPU top with the models, or time it
+flat with the netlist and SPEF. The models also give clock-to-output as one
+late value, which is optimistic for hold at your registers by up to 80 ps at
+SS (``vtx_ready``).
 
 Pins
 ----
@@ -46,11 +60,12 @@ the exact positions and wins over any figure here.
 Power
 -----
 
-VDD and VSS are the M9 straps of the block. You must feed them from the GPU
-top at points 30 um apart or closer along every strap. The block routes its
-signals up to M7 and uses M8 and M9 for its grid. Its macros are estimated at
-84 mW in all (6 mW for each of the twelve 64x256 macros, 2 mW for each of the
-other six).
+VDD and VSS are the M9 straps of the block, 3.2 um wide and 30 um apart for
+each rail. Feed them from the GPU top at points 30 um apart or closer along
+every strap, as ``signoff/pbc_top.toml`` lists them. The block routes its
+signals up to M7 and uses M8 and M9 for its grid only. Its macros are
+estimated at 84 mW in all (6 mW for each of the twelve 64x256 macros, 2 mW for
+each of the other six), about half of the block's 170 mW.
 
 Static IR drop adds across the levels, so the limit of 3% per rail at the
 typical corner is shared out between them.
@@ -65,10 +80,12 @@ typical corner is shared out between them.
    Total                                               3%       21 mV
    ==================================================  =======  ========
 
-The block's share is the estimate for the macro band with a 30 um feed pitch.
-A 40 um pitch would take the block alone to about 3.2%, which leaves the top
-nothing. The block's own sign-off allows it the full 3%, so if its measured
-drop is above 1.8%, your share shrinks by the difference.
+The block's share is its estimated drop: 1.33% on VDD and 1.79% on VSS,
+worst at the dedupe SRAMs on the west edge, from a solve of the grid with the
+r06 sign-off run's power on the clocked database of run r07. The routed
+block's sign-off drop replaces it. In run r06, on a thinner grid, sign-off
+read 9.23% and 11.08%. If the measured figure is above 1.8%, your share
+shrinks by the difference.
 
 Port timing
 -----------
@@ -131,6 +148,12 @@ The four reset synchronizer flops are not on the chains, so hold both resets
 high through shift and capture, released for at least two cycles of each
 clock before the first shift.
 
+Seven chains hold 1,669 flops and chain 7 holds 1,668. Chain 7 passes from
+the ``ring_clk`` flops to the ``clk`` flops through a lockup latch, so shift
+both clocks from the same tester edge. A chain may invert its data, so take
+each chain's polarity from the netlist, as the block's own shift simulation
+does (``make scan-sim``).
+
 Two copies on the ring
 ----------------------
 
@@ -144,7 +167,25 @@ tiler, write port and descriptor stream.
 Clocks
 ------
 
-``clk`` enters at the middle of the north edge, where the block's trunk
-begins. Deliver it there balanced against the block's insertion, which the
-Liberty model gives. ``ring_clk`` runs at 100 MHz and is asynchronous to
-``clk``, so you need no phase relation between the two.
+``clk`` enters at the middle of the north edge, where the block's clock root
+stands. Deliver it there balanced against the block's insertion, which the
+timing models give. In run r07 the clock stage reached the latest flop at
+339.9 ps at SS, 283.1 at TT and 254.8 at FF, and the SRAM clock pins about
+15 to 35 ps ahead of the registers' mean, with placement parasitics. The
+sign-off figures of the routed block replace them. ``ring_clk`` runs at
+100 MHz and is asynchronous to ``clk``, so you need no phase relation between
+the two.
+
+Macro models
+------------
+
+The SRAM macros have typical Liberty views only. The block derates their
+arcs by a further 10% each way at every corner, and their power is the
+estimate above. The block's SRAM path timing at SS and FF, its power and its
+drop rest on those views and are estimates.
+
+Open items
+----------
+
+The block is not signed off. The misses of its last sign-off run, and the
+reason for each, are listed in ``signoff/pending`` and the README.

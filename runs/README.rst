@@ -80,3 +80,13 @@ r03, which gives it at FF.
      - 0 after 8 passes
      - 12,252
      - `r06_routed.rst <r06_routed.rst>`_
+   * - r07
+     - 661c2d6 to 2bcc182
+     - clock stage; global routing stopped in its hold repair
+     - +0.33 (global routing)
+     - 0.0
+     - -50.5 at FF (scan chain 0 head, placement parasitics)
+     - 0
+     - not routed
+     - 12,396 at the clock stage
+     - `r07_closure.rst <r07_closure.rst>`_

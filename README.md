@@ -11,12 +11,16 @@ block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 
 ![Routed pbc_top](runs/pictures/pbc_top_routed_r06.png)
 
-The design is **not signed off**. The full-size design is routed to GDS
-(run r06), and `signoff run` has run whole on it. Setup closes at every
-corner in both modes; hold misses by 3.1 ps at FF on five vertex inputs,
-ten pins break the slew limit, four clock pins break the clock slew limit,
-and static IR drop is 9.2% on VDD and 11.1% on VSS against 3%. Each miss
-is a row in `signoff/pending`. The RTL is frozen (see below).
+The design is **not signed off**. The full-size design was routed to GDS in
+run r06, and `signoff run` ran whole on it: setup closed at every corner in
+both modes; hold missed by 3.1 ps at FF on five vertex inputs, ten pins broke
+the slew limit, four clock pins the clock slew limit, and static IR drop was
+9.2% on VDD and 11.1% on VSS against 3%. Each miss is a row in
+`signoff/pending`. Run r07 rebuilt the power grid and the clock structure
+from the causes of those misses and reached the clock stage and global
+routing: the grid now solves to 1.3% and 1.8% (an estimate), and the clock
+meets its insertion limit at every corner with placement parasitics, but it
+has not been routed or judged by sign-off. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -32,14 +36,14 @@ parasitics extracted from the routed database; clock figures are from
 | Ring clock | 100 MHz, asynchronous | met (sign-off) | r06 |
 | Scan shift | 200 MHz | setup met in shift at every corner; the FF hold miss above is on the same vertex inputs | r06 |
 | Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r06 |
-| Clock insertion | at most 350 ps | **missed** at SS and TT: 457.8 ps at SS, 362.5 at TT, 315.6 at FF | r06 |
-| Clock skew, flops and SRAM pins | at most 80 ps | **missed**: 91.2 ps at SS, 84.3 at TT, 85.8 at FF | r06 |
-| SRAM clock ahead of the registers | about 40 ps | 37.8 ps at SS, 38.1 at TT and FF | r06 |
-| Hold buffers | under 10% of cell area | 4.07% (6,833 cells) | r06 |
-| SLVT share | at most 32% of cells | 8.41% (7,405 of 88,043) | r06 |
+| Clock insertion | at most 350 ps | **missed** in r06 at SS and TT: 457.8 ps at SS, 362.5 at TT, 315.6 at FF (extracted); r07 clock stage 339.9, 283.1 and 254.8 ps (placement parasitics, not routed) | r06, r07 |
+| Clock skew, flops and SRAM pins | at most 80 ps | **missed** in r06: 91.2 ps at SS, 84.3 at TT, 85.8 at FF; r07 clock stage 76.0, 78.9 and **82.9** ps (placement parasitics) | r06, r07 |
+| SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r06 37.8 to 38.1 ps; r07 25.5 ps at SS, 35.4 at FF with a 25 ps target | r06, r07 |
+| Hold buffers | under 10% of cell area | r06 4.07% (6,833 cells); r07 clock stage 7.27% (12,365) with a 20 ps margin | r06, r07 |
+| SLVT share | at most 32% of cells | r06 8.41% (7,405 of 88,043); r07 clock stage 6.70% | r06, r07 |
 | Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
 | Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing and lvs pass | r06 |
-| Static IR drop | within 3% per rail | **missed**: 9.23% on VDD, 11.08% on VSS, worst at the dedupe SRAMs | r06 |
+| Static IR drop | within 3% per rail | **missed** in r06: 9.23% on VDD, 11.08% on VSS (sign-off); the r07 grid solves to 1.33% and 1.79% on the clocked database (`make grid-trial`, an estimate) | r06, r07 |
 | Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; shift simulation passes on the final netlist | r06 |
 | Reset | no control output unknown after reset | four-state simulation passes on the final netlist | r06 |
 | Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b |
@@ -74,18 +78,26 @@ or a failing test.
 
 ## Open items
 
-- Static IR drop (r06) is three to four times its limit, worst at the
-  dedupe SRAMs on the west edge. The drop map has not been read yet.
-- Hold at FF (-3.1 ps, 5 endpoints), signal slew (10 pins at SS) and clock
-  slew (4 pins at TT, 60.4 ps against 60) are left for the timing ECO stage
-  (`make eco`, `flow/pbc_top/eco.tcl`), whose steps before detailed
-  routing have run once on a globally routed database and which has not
-  yet run on a routed one.
-- Clock: insertion misses at SS and TT, and skew by 4 to 11 ps. Registers
-  behind each clock-gate copy sit two buffer levels below it, and the tree
-  builder delays every other branch to match.
-- Detailed routing takes 3.5 hours at 8 threads (r06), mostly in its first
-  three passes on M2 pin access.
+- Run r07 has not been routed. Global routing had no overflow, but its hold
+  repair stopped converging and was stopped, and the head of scan chain 0
+  stays at -50 ps of hold at FF (port `scan_in[0]` into a flop whose clock
+  comes 50 ps after the registers' mean). The cause is not yet found.
+- Clock skew at FF was 82.9 ps at r07's clock stage, because the SRAM taps
+  gain on the tree towards FF. The SRAM target is now 15 ps ahead of the
+  mean, in place of 25, and not yet measured.
+- The timing ECO stage (`make eco`, `flow/pbc_top/eco.tcl`) is in the chain
+  of `make final`, but its detailed routing failed on the routed r06
+  database: 1.34 million markers at 30% of its first pass, at 40 GB. Until
+  that is fixed, `make final` and `make signoff` stop at the ECO stage.
+- The r06 hold, slew and clock-slew misses stand until a new routed
+  database is judged.
+- Detailed routing took 3.5 hours at 8 threads in r06. Global routing now
+  leaves half of M2 and a third of M3 to the pins, and legalization pads each
+  cell by a site; their effect on detailed routing is not yet measured.
+- The hand-off views (`make views`) were built and checked only on the r06
+  database. Their timing models carry no derates, which hides the FF hold
+  miss at the vertex inputs (+27.0 ps in the model against -3.1 ps at
+  sign-off); Integration notes say so. No release run has been made.
 - Mutants: the default draw catches 24 of 30 against a bar of 26, and stands
   in `signoff/pending`. The six survivors were each worked through from the
   ports, and no legal port sequence reaches them: four are logic that the
@@ -103,8 +115,7 @@ or a failing test.
 - `vtx_ready` is a register computed from the next state, with no skid buffer
   behind it: it falls in the cycle after any beat that may close a block, so
   no beat needs to be held.
-- Not yet run: `test-measure` on the final database, and the ECO stage on a
-  routed database.
+- Not yet run: `test-measure` on a final database.
 
 ## Using the repository
 
@@ -132,8 +143,8 @@ one of those flops moved behind a clock gate. The closing line counts the
 steps that passed and failed.
 
 The flow runs stage by stage: `make synth`, `make floorplan`, `make place`,
-`make cts`, `make grt`, `make route` and `make final`. `make eco` is the
-timing ECO on the routed database, not yet in the chain of `make final`. Each stage runs again
+`make cts`, `make grt`, `make route`, `make eco` (the timing ECO on the routed
+database) and `make final`. Each stage runs again
 only when the content of its own inputs changes (`scripts/stamp.sh`), so a
 fresh checkout over an old build folder does not rerun the flow, while a
 clean build folder rebuilds every result from the committed files.
@@ -154,8 +165,10 @@ Other targets: `make cases` (regenerates `tests/cases` from the reference
 model), `make synth-units` (cell count of each unit), `make timing-place`
 (`scripts/report_timing.tcl` at any corner, with `PBC_CORNER` and
 `PBC_PROPAGATED`), `make power-sources` (the M9 feed points that
-`signoff/pbc_top.toml` lists) and `make image-STAGE` (a picture of a
-stage's database).
+`signoff/pbc_top.toml` lists), `make image-STAGE` (a picture of a
+stage's database), `make grid-trial` (the static drop of a trial grid on a
+database with a sign-off run's power, an estimate for sizing the grid) and
+`make clock-breakdown` (the clk insertion split by segment at each corner).
 
 `make views` writes the block's hand-off views of the final database into
 `build/views/`: the GDS, an abstract LEF, a Liberty model at SS, TT and FF,
