@@ -24,7 +24,7 @@ PLACE_IN = flow/pbc_top/config.mk flow/lib/scan.tcl flow/pbc_top/scan.tcl flow/p
 CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl \
 	$(wildcard flow/pbc_top/*.sdc)
 ROUTE_IN = flow/pbc_top/backend.mk flow/pbc_top/global_route.tcl
-ECO_IN = flow/pbc_top/backend.mk flow/pbc_top/eco.tcl
+ECO_IN = flow/pbc_top/backend.mk flow/pbc_top/extract.tcl flow/pbc_top/eco.tcl
 FINAL_IN = flow/pbc_top/backend.mk flow/pbc_top/final.tcl
 
 .PHONY: FORCE synth synth-units floorplan place cts grt route eco final check-place test-check-placed timing-place \
@@ -75,9 +75,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # result to 5_route.odb, which the final stage reads; the ECO's own result is dated after that copy.
 eco: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
-	rm -f $(RESULTS)/5_4_eco.odb
-	$(ORFS) PBC_ECO_IN=5_3_fillcell.odb PBC_ECO_OUT=5_4_eco.odb RUN_SCRIPT=flow/pbc_top/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco run
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef
+	$(ORFS) PBC_EXTRACT_IN=5_3_fillcell.odb PBC_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
+		RUN_SCRIPT=flow/pbc_top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	test -f $(RESULTS)/5_4_eco_before.spef
+	$(ORFS) PBC_ECO_IN=5_3_fillcell.odb PBC_ECO_SPEF=$(RESULTS)/5_4_eco_before.spef PBC_ECO_OUT=5_4_eco.odb \
+		RUN_SCRIPT=flow/pbc_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $(RESULTS)/5_4_eco.odb

@@ -280,12 +280,40 @@ estimated on M5), against r06 on its extracted parasitics:
      - at most 32%
 
 Insertion now meets its limit at every corner, with 10 ps to spare at SS.
-Skew misses by 2.9 ps at FF: the tap chains, BUFx4f with little wire, gain
+Skew missed by 2.9 ps at FF: the tap chains, BUFx4f with little wire, gain
 on the tree towards FF, so the SRAMs that stood 25.5 ps ahead of the mean at
-SS stood 35.4 ps ahead at FF and set the early end. The SRAM target is now
-15 ps ahead of the mean (``flow/pbc_top/clock.tcl``). That clock stage was
-still running when this record was written, and no later stage has run on
-it.
+SS stood 35.4 ps ahead at FF and set the early end. A sixth clock stage
+(commit 58d809d) set the SRAM target 15 ps ahead of the mean, within 5 ps::
+
+   Clock: tap stage0   7 stages, 4 SRAM clock pins at 295.5 ps (target 292.9)
+   Clock: after the taps, clk registers arrive at 308.1 ps mean, 278.1 to 339.9 ps
+
+and ``make measure`` on it (placement parasitics) passes every target:
+
+.. list-table:: Clock targets of the sixth clock stage (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew, flops and SRAM pins
+     - SRAM pins against the flop mean
+   * - SS
+     - 339.9
+     - 61.9
+     - -10.8
+   * - TT
+     - 283.1
+     - 68.3
+     - -19.7
+   * - FF
+     - 254.8
+     - 74.2
+     - -26.3
+
+It inserted 12,905 hold buffers (7.56% of cell area) and left the same
+scan-chain head below. ``make test-measure`` on that database passed all 11
+of its cases: each measurement failed on its bad input. Global routing and the later stages ran only on the
+fifth clock stage's database.
 
 The breakdown of the new tree at SS (placement parasitics), mean over the
 flops::
@@ -361,10 +389,12 @@ could starve the main run::
    Completing 30% with 1337507 violations.
    elapsed time = 00:35:47, memory = 40426.68 (MB).
 
-The router treats the whole routed design as new work. The stage is in the
-chain of ``make final`` but cannot yet serve it; the next step is to find
-what the router lacks for the nets that kept their wires (their guides are
-a first suspect) before it runs again.
+Every routed net still had its guides (90,668 of 90,890 nets with guides
+and wires). The likely cause is the extraction at the start of the same
+session, which drops the router's patches from the wires. Extraction now
+runs in a session of its own (``flow/pbc_top/extract.tcl``), and the ECO
+session reads its SPEF and extracts again only after writing its database.
+RETEST_RESULT
 
 Run times
 ---------
@@ -378,8 +408,8 @@ Left open by this run
 
 - No detailed routing, ECO, final stage or sign-off run on an r07 database:
   the closing figures of r06 still stand in ``signoff/pending``.
-- Clock skew at FF (82.9 ps) with placement parasitics; the SRAM target of
-  15 ps is committed and not yet measured.
+- The clock targets are met only with placement parasitics (sixth clock
+  stage); the routed figures are to come.
 - Hold repair does not converge on the head of scan chain 0.
 - The ECO stage's detailed routing.
 - Detailed-routing time: the new capacities and padding are untried at that

@@ -1,12 +1,13 @@
 # Timing ECO on the routed database
 #
 # Run by 'make eco' through the flow's run target, after detailed routing and filler placement. Reads the
-# routed database, extracts its parasitics with the platform's extraction rules and reads them for each
-# corner, repairs what is left of slew, capacitance, setup and hold, places only the new and resized cells,
-# destroys the wires of every net whose pins changed, and routes those nets again, globally and in detail.
+# routed database and its extracted parasitics for each corner, repairs what is left of slew, capacitance,
+# setup and hold, places only the new and resized cells, destroys the wires of every net whose pins changed,
+# and routes those nets again, globally and in detail.
 # Writes 5_4_eco.odb, which make then copies to 5_route.odb for the final stage.
 #
-# Environment: PBC_ECO_IN (the routed database, in the results folder), PBC_ECO_OUT.
+# Environment: PBC_ECO_IN (the routed database, in the results folder), PBC_ECO_SPEF (its parasitics,
+# extracted in a session of their own by extract.tcl), PBC_ECO_OUT.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PBC_ECO_IN) 5_route.sdc
@@ -20,14 +21,21 @@ read_sdc flow/pbc_top/repair.sdc
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics, read for each corner in turn. Read once, the fast corner kept the slow corner's.
-proc read_extracted {name} {
+proc read_extracted {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Extract in this session only once the database is written. Extraction drops the router's patches from the
+# wires, the likely cause of the 1.34 million markers that the router saw when it ran after an extraction on
+# the r06 database.
+proc extract_written {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_extracted $spef
 }
 
 proc report_corners {label} {
@@ -43,7 +51,7 @@ proc report_corners {label} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-read_extracted 5_4_eco_before
+read_extracted $::env(PBC_ECO_SPEF)
 report_corners before
 
 # Each net's pins and the placement of their cells, to find the nets that the repair changes
@@ -110,6 +118,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-read_extracted 5_4_eco_after
-report_corners after
 orfs_write_db $::env(RESULTS_DIR)/$::env(PBC_ECO_OUT)
+extract_written 5_4_eco_after
+report_corners after
