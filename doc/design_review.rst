@@ -150,8 +150,8 @@ fixes are part of Specification and Interface.
        91.2, 84.3 and 85.8 ps, with extracted parasitics. Run r07, clock
        stage with placement parasitics: every flop one level below a local
        gate copy or group buffer, insertion 339.9, 283.1 and 254.8 ps,
-       skew 76.0, 78.9 and 82.9 ps. Open: skew at FF and the routed
-       figures.
+       skew 61.9, 68.3 and 74.2 ps at SS, TT and FF. Open until the routed
+       figures meet them.
    * - R14
      - The grid has no M7 link, and a 40 um feed pitch misses 3% over the
        macros

@@ -170,8 +170,9 @@ Clocks
 ``clk`` enters at the middle of the north edge, where the block's clock root
 stands. Deliver it there balanced against the block's insertion, which the
 timing models give. In run r07 the clock stage reached the latest flop at
-339.9 ps at SS, 283.1 at TT and 254.8 at FF, and the SRAM clock pins about
-15 to 35 ps ahead of the registers' mean, with placement parasitics. The
+339.9 ps at SS, 283.1 at TT and 254.8 at FF, with a skew of 61.9 to 74.2 ps
+over flops and SRAM clock pins, and the SRAM pins 10.8 ps (SS) to 26.3 ps
+(FF) ahead of the registers' mean, all with placement parasitics. The
 sign-off figures of the routed block replace them. ``ring_clk`` runs at
 100 MHz and is asynchronous to ``clk``, so you need no phase relation between
 the two.

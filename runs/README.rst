@@ -81,7 +81,7 @@ r03, which gives it at FF.
      - 12,252
      - `r06_routed.rst <r06_routed.rst>`_
    * - r07
-     - 661c2d6 to 2bcc182
+     - 661c2d6 to 58d809d
      - clock stage; global routing stopped in its hold repair
      - +0.33 (global routing)
      - 0.0

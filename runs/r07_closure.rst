@@ -394,7 +394,20 @@ and wires). The likely cause is the extraction at the start of the same
 session, which drops the router's patches from the wires. Extraction now
 runs in a session of its own (``flow/pbc_top/extract.tcl``), and the ECO
 session reads its SPEF and extracts again only after writing its database.
-RETEST_RESULT
+Run again that way on the same database, at 4 threads, the extraction
+reproduced the figures before the repair (+4.8 and -8.5 ps), the repair made
+the same 38 slew buffers and 71 hold buffers, and the router's first pass
+reported::
+
+   Completing 10% with 0 violations.
+   elapsed time = 00:12:03, memory = 17177.25 (MB).
+   Completing 20% with 0 violations.
+   elapsed time = 00:25:10, memory = 28265.87 (MB).
+
+The session ended there. The failed run's first report after 10% came at
+30%, so the two are not yet comparable, and the fix is not shown. Note also
+that even a clean first pass walks the whole design: about two hours at 4
+threads here, for 216 changed nets.
 
 Run times
 ---------

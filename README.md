@@ -19,8 +19,8 @@ the slew limit, four clock pins the clock slew limit, and static IR drop was
 `signoff/pending`. Run r07 rebuilt the power grid and the clock structure
 from the causes of those misses and reached the clock stage and global
 routing: the grid now solves to 1.3% and 1.8% (an estimate), and the clock
-meets its insertion limit at every corner with placement parasitics, but it
-has not been routed or judged by sign-off. The RTL is frozen (see below).
+meets its insertion and skew limits at every corner with placement
+parasitics, but it has not been routed or judged by sign-off. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -37,8 +37,8 @@ parasitics extracted from the routed database; clock figures are from
 | Scan shift | 200 MHz | setup met in shift at every corner; the FF hold miss above is on the same vertex inputs | r06 |
 | Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r06 |
 | Clock insertion | at most 350 ps | **missed** in r06 at SS and TT: 457.8 ps at SS, 362.5 at TT, 315.6 at FF (extracted); r07 clock stage 339.9, 283.1 and 254.8 ps (placement parasitics, not routed) | r06, r07 |
-| Clock skew, flops and SRAM pins | at most 80 ps | **missed** in r06: 91.2 ps at SS, 84.3 at TT, 85.8 at FF; r07 clock stage 76.0, 78.9 and **82.9** ps (placement parasitics) | r06, r07 |
-| SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r06 37.8 to 38.1 ps; r07 25.5 ps at SS, 35.4 at FF with a 25 ps target | r06, r07 |
+| Clock skew, flops and SRAM pins | at most 80 ps | **missed** in r06: 91.2 ps at SS, 84.3 at TT, 85.8 at FF; r07 sixth clock stage 61.9, 68.3 and 74.2 ps (placement parasitics, not routed) | r06, r07 |
+| SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r06 37.8 to 38.1 ps; r07 10.8 ps at SS, 19.7 at TT, 26.3 at FF | r06, r07 |
 | Hold buffers | under 10% of cell area | r06 4.07% (6,833 cells); r07 clock stage 7.27% (12,365) with a 20 ps margin | r06, r07 |
 | SLVT share | at most 32% of cells | r06 8.41% (7,405 of 88,043); r07 clock stage 6.70% | r06, r07 |
 | Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
@@ -82,13 +82,16 @@ or a failing test.
   repair stopped converging and was stopped, and the head of scan chain 0
   stays at -50 ps of hold at FF (port `scan_in[0]` into a flop whose clock
   comes 50 ps after the registers' mean). The cause is not yet found.
-- Clock skew at FF was 82.9 ps at r07's clock stage, because the SRAM taps
-  gain on the tree towards FF. The SRAM target is now 15 ps ahead of the
-  mean, in place of 25, and not yet measured.
+- The clock targets are met at r07's last clock stage, with placement
+  parasitics only: insertion 339.9 ps at SS (10 ps to spare) and skew
+  74.2 ps at FF. The routed figures may differ.
 - The timing ECO stage (`make eco`, `flow/pbc_top/eco.tcl`) is in the chain
-  of `make final`, but its detailed routing failed on the routed r06
-  database: 1.34 million markers at 30% of its first pass, at 40 GB. Until
-  that is fixed, `make final` and `make signoff` stop at the ECO stage.
+  of `make final`. Its detailed routing failed on the routed r06 database
+  (1.34 million markers at 30% of its first pass, at 40 GB) after an
+  extraction in the same session. Extraction now runs in a session of its
+  own; the rerun reached 20% of the first pass with no marker before the
+  session ended, so the fix is not yet shown. Even a clean pass walks the
+  whole design, about two hours at 4 threads.
 - The r06 hold, slew and clock-slew misses stand until a new routed
   database is judged.
 - Detailed routing took 3.5 hours at 8 threads in r06. Global routing now
