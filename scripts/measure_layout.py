@@ -11,8 +11,10 @@ import odb
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_ANTENNACELL")
 PHYSICAL_NAMES = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
-# Hold repair names each buffer it inserts "hold" and a number, at the top level (rsz makeUniqueInstName)
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Hold repair names each buffer it inserts "hold" and a number, at the top level (rsz makeUniqueInstName);
+# the global-routing stage's own hold fixes name theirs scan_head_ or hold_residue_ and a number
+# (flow/pbc_top/global_route.tcl)
+HOLD_NAME = re.compile(r"^(hold|scan_head_|hold_residue_)\d+$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 
 

@@ -319,8 +319,9 @@ def main():
         cell_rows(sessions["cells"], os.path.join(work, "cells.json"))
         notes.append("Cells are every standard cell but fill, decap, tap and end cells (tie cells count). "
                      "SLVT cells are those whose master ends in _SL.")
-        notes.append("Hold buffers are the top-level BUF or HB cells named hold and a number, the names that "
-                     "OpenROAD's hold repair gives the buffers it inserts.")
+        notes.append("Hold buffers are the top-level BUF or HB cells named hold, scan_head_ or hold_residue_ "
+                     "and a number: the names that OpenROAD's hold repair and the global-routing stage's own "
+                     "hold fixes give the buffers they insert.")
 
     # One corner a session, since OpenSTA mixes corners that are loaded together
     if "clock" in groups:
