@@ -90,3 +90,14 @@ r03, which gives it at FF.
      - not routed
      - 12,396 at the clock stage
      - `r07_closure.rst <r07_closure.rst>`_
+   * - r08
+     - 5dbf33a
+     - detailed route; ECO stopped in its second routing pass; final stage
+       on the routed database
+     - +9.3 (sign-off, routed)
+     - 0.0
+     - -4.5 at FF (sign-off, routed, before the ECO)
+     - 0
+     - 0 after 7 passes
+     - 14,842 hold buffers, 8.57% of cell area, at global routing
+     - `r08_routed.rst <r08_routed.rst>`_

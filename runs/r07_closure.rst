@@ -363,7 +363,10 @@ rest; the wire grew 2% (996,648 to 1,015,689 um)::
 The repair after it closed setup (+0.33 ps) and found 3,650 hold endpoints.
 Its hold repair was stopped after 51 minutes: TNS had fallen from -2,745.8
 to -162.4 ps over 820 iterations and 1,706 buffers, and then stayed there,
-with the scan chain head above at -34.6 ps throughout. No detailed routing
+with the scan chain head above at -34.6 ps throughout. The r08 record
+corrects this reading: the repair was still working through endpoints
+between 0 and the margin, which TNS does not count, and takes the worst
+endpoint last. No detailed routing
 ran in r07, so the first-pass violations of the new capacities and padding
 are not yet measured.
 
@@ -423,7 +426,8 @@ Left open by this run
   the closing figures of r06 still stand in ``signoff/pending``.
 - The clock targets are met only with placement parasitics (sixth clock
   stage); the routed figures are to come.
-- Hold repair does not converge on the head of scan chain 0.
+- Hold repair does not converge on the head of scan chain 0 (corrected in
+  the r08 record: it had not finished).
 - The ECO stage's detailed routing.
 - Detailed-routing time: the new capacities and padding are untried at that
   stage.
