@@ -240,3 +240,97 @@ The second try, at 8 threads:
   the time left. The ECO's routing is therefore still not shown to
   converge, and at two or three full passes it costs about as much as the
   main detailed routing.
+
+Final stage and whole sign-off run on the routed database
+---------------------------------------------------------
+
+With the ECO stopped, the flow's final steps (``do-finish``, ``do-gds``)
+ran on the routed database before the ECO, with the net renaming in place
+(750 nets). ``signoff run signoff/pbc_top.toml -j 12`` then ran whole on
+that final database and GDS. This is not the database that ``make
+signoff`` builds, since that one passes through the ECO stage, so the run
+was not recorded with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r06 (sign-off)
+     - r08, final database before the ECO (sign-off)
+   * - Setup, SS
+     - +4.8 ps
+     - +7.8 ps
+   * - Power (workload, TT)
+     - 161.1 mW
+     - 169.1 mW
+   * - Hold, FF
+     - -3.1 ps on 5 endpoints
+     - -5.2 ps on 10 of 31,373 endpoints (``stage3_exponent[29]`` to
+       ``stage4_exponent[29]`` D in ``u_block_drain.u_step_unit``)
+   * - Slew over 320 ps
+     - 10 pins at SS, 1 at TT
+     - none
+   * - Clock slew, TT
+     - 60.4 ps on 4 pins over 60
+     - none over 60
+   * - Static drop, VDD
+     - 9.23%
+     - 1.51% (10.6 mV)
+   * - Static drop, VSS
+     - 11.08%
+     - 1.73% (12.1 mV)
+   * - Parasitics
+     - pass
+     - pass (722 nets failed before the renaming)
+
+The drop agrees with the grid trial's estimate (1.33% and 1.79% on the
+clocked r07 database), so the grid of the r07 record closes row R14 of the
+design review. The slew, clock-slew and drop rows are gone from
+``signoff/pending``, since nothing fails under them. The hold row stays
+with the r08 figure: the hold endpoints are those that the ECO stage
+repaired before its routing was stopped.
+
+``make scan-sim`` (eight chains shift as traced, 703 s) and ``make
+xprop-sim`` (7 control and 3 constant outputs known after the resets)
+passed on this final netlist, so the 44 chain-head buffers keep every chain
+whole. ``make measure``, ``test-measure`` and ``views`` did not run on it.
+
+The verdict, after 25 minutes::
+
+   SIGNOFF FAIL pbc_top (not signed off): 22 passed; failed: ir, drc, clocks, electrical, record; open: mutants, slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ir, clocks and electrical failed only on the pending rows that nothing
+fails under any more (now removed). record failed because the cell area
+(12,622 against 12,252 um2) and the timed endpoints (63,600 against
+62,326) moved more than 2% from r06's recorded figures; the next deciding
+run writes them again with ``--record``.
+
+drc found a real fault of the new grid::
+
+   fail rule/M7.W.2: 125 of 'Max. horizontal width of M7 : 640nm' at (250.48, 83.08) in pbc_top, (255.88, 83.08) in pbc_top, (253.18, 84.96) in pbc_top and 122 more; stock blocks have none
+
+The M7 straps of the r07 grid are 1.088 um wide, and the kit allows M7
+wires of at most 0.64 um. The grid trials judged only the drop, and the
+r07 clocked database was not checked by the deck. The fix belongs in
+``flow/pbc_top/pdn.tcl``: M7 straps of at most 0.64 um, at a pitch that
+keeps the same metal (for example two straps of 0.544 um where there was
+one), tried with ``make grid-trial`` before the floorplan is run again.
+That sends the whole chain round again, so it is left for the next run.
+
+Run times
+---------
+
+At 8 threads: global routing 37 minutes (25 of them hold repair), detailed
+routing 1 hour 38 minutes, filler 18 seconds, the ECO try 45 minutes until
+stopped, final steps 10 minutes; the whole sign-off run 25 minutes at 12
+cores.
+
+Left open by this run
+---------------------
+
+- The M7 strap width of the grid (drc, ``M7.W.2``).
+- The ECO stage's detailed routing, not yet shown to converge, and its
+  cost of about one full routing pass or more.
+- Hold at FF (-5.2 ps on 10 endpoints), which the ECO stage repairs.
+- ``make measure``, ``test-measure`` and ``views`` on a routed r08
+  database.

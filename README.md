@@ -9,18 +9,16 @@ descriptor for each block. A register ring on its own clock programs it. The
 block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 1.0 GHz, with 18 SRAM macros.
 
-![Routed pbc_top](runs/pictures/pbc_top_routed_r06.png)
+![Routed pbc_top](runs/pictures/pbc_top_routed_r08.png)
 
-The design is **not signed off**. The full-size design was routed to GDS in
-run r06, and `signoff run` ran whole on it: setup closed at every corner in
-both modes; hold missed by 3.1 ps at FF on five vertex inputs, ten pins broke
-the slew limit, four clock pins the clock slew limit, and static IR drop was
-9.2% on VDD and 11.1% on VSS against 3%. Each miss is a row in
-`signoff/pending`. Run r07 rebuilt the power grid and the clock structure
-from the causes of those misses and reached the clock stage and global
-routing: the grid now solves to 1.3% and 1.8% (an estimate), and the clock
-meets its insertion and skew limits at every corner with placement
-parasitics, but it has not been routed or judged by sign-off. The RTL is frozen (see below).
+The design is **not signed off**. Run r08 took the r07 clocked database
+through global routing and detailed routing (clean, 1 h 38 min against
+3 h 30 min in r06). `signoff run` ran whole on a final database built from
+the routed database before the ECO stage, whose own routing was stopped
+for time: setup, slew, clock slew and parasitics pass, and hold misses by
+5.2 ps at FF on 10 of 31,373 endpoints, which the ECO stage is there to
+repair. The database that `make signoff` builds, with the ECO, has not yet
+been judged. Each miss is a row in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -32,32 +30,35 @@ parasitics extracted from the routed database; clock figures are from
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.8 ps setup at SS, TNS 0 (sign-off, func and shift) | r06 |
-| Clocked setup and hold | closed at SS and FF | setup met at every corner; **hold missed** by 3.1 ps at FF on 5 of 30,736 endpoints (vtx_data into the ingest register) | r06 |
+| Clocked setup and hold | closed at SS and FF | setup met at every corner (+9.3 ps at SS); **hold missed** by 5.2 ps at FF on 10 of 31,373 endpoints before the ECO stage | r08 |
 | Ring clock | 100 MHz, asynchronous | met (sign-off) | r06 |
 | Scan shift | 200 MHz | setup met in shift at every corner; the FF hold miss above is on the same vertex inputs | r06 |
 | Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r06 |
 | Clock insertion | at most 350 ps | **missed** in r06 at SS and TT: 457.8 ps at SS, 362.5 at TT, 315.6 at FF (extracted); r07 clock stage 339.9, 283.1 and 254.8 ps (placement parasitics, not routed) | r06, r07 |
 | Clock skew, flops and SRAM pins | at most 80 ps | **missed** in r06: 91.2 ps at SS, 84.3 at TT, 85.8 at FF; r07 sixth clock stage 61.9, 68.3 and 74.2 ps (placement parasitics, not routed) | r06, r07 |
 | SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r06 37.8 to 38.1 ps; r07 10.8 ps at SS, 19.7 at TT, 26.3 at FF | r06, r07 |
-| Hold buffers | under 10% of cell area | r06 4.07% (6,833 cells); r07 clock stage 7.27% (12,365) with a 20 ps margin | r06, r07 |
-| SLVT share | at most 32% of cells | r06 8.41% (7,405 of 88,043); r07 clock stage 6.70% | r06, r07 |
+| Hold buffers | under 10% of cell area | 8.57% (14,842 cells) at global routing, before the ECO stage's 67 | r08 |
+| SLVT share | at most 32% of cells | 6.57% (6,219 of 94,631) at global routing | r08 |
 | Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
-| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing and lvs pass | r06 |
-| Static IR drop | within 3% per rail | **missed** in r06: 9.23% on VDD, 11.08% on VSS (sign-off); the r07 grid solves to 1.33% and 1.79% on the clocked database (`make grid-trial`, an estimate) | r06, r07 |
-| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; shift simulation passes on the final netlist | r06 |
-| Reset | no control output unknown after reset | four-state simulation passes on the final netlist | r06 |
+| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing and lvs pass; drc fails on the grid's M7 straps | r08 |
+| Static IR drop | within 3% per rail | 1.51% on VDD, 1.73% on VSS (sign-off); the grid breaks the M7 width rule | r08 |
+| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r08 final netlist (before the ECO stage) | r08 |
+| Reset | no control output unknown after reset | `make xprop-sim` passes on the r08 final netlist (before the ECO stage) | r08 |
 | Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b |
 | Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b |
 | Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open, see below), 19 of 20 | sign-off function run on 76b267b |
 
-The whole `signoff run` on the routed database (r06, 29 minutes at 10
-cores) passes lock, size, placement, structure, design, bench, grid,
-coverage, equiv, crossings, parasitics, corners, lvs, power, macros,
-gatesim, exceptions, constrained, sdc, routing, rtl, drc and goals. It
-fails slack, electrical, clocks and ir as above, and mutants stays open.
-Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
+The whole `signoff run` of r08 (25 minutes at 12 cores), on a final
+database built from the routed database before the ECO stage, passes lock,
+size, placement, structure, design, bench, grid, coverage, equiv,
+crossings, parasitics, corners, lvs, power, macros, gatesim, exceptions,
+constrained, sdc, routing, rtl and goals, and the drop is 1.51% on VDD and
+1.73% on VSS. It fails drc on the power grid's M7 straps, which are wider
+than the kit's 0.64 um limit (125 markers), and hold at FF as above;
+mutants stays open, and record fails because the figures moved from the
+r06 record. The run was not recorded. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
 ## RTL freeze
 
@@ -78,29 +79,28 @@ or a failing test.
 
 ## Open items
 
-- Run r07 has not been routed. Global routing had no overflow, but its hold
-  repair stopped converging and was stopped, and the head of scan chain 0
-  stays at -50 ps of hold at FF (port `scan_in[0]` into a flop whose clock
-  comes 50 ps after the registers' mean). The cause is not yet found.
-- The clock targets are met at r07's last clock stage, with placement
-  parasitics only: insertion 339.9 ps at SS (10 ps to spare) and skew
-  74.2 ps at FF. The routed figures may differ.
-- The timing ECO stage (`make eco`, `flow/pbc_top/eco.tcl`) is in the chain
-  of `make final`. Its detailed routing failed on the routed r06 database
-  (1.34 million markers at 30% of its first pass, at 40 GB) after an
-  extraction in the same session. Extraction now runs in a session of its
-  own; the rerun reached 20% of the first pass with no marker before the
-  session ended, so the fix is not yet shown. Even a clean pass walks the
-  whole design, about two hours at 4 threads.
-- The r06 hold, slew and clock-slew misses stand until a new routed
-  database is judged.
-- Detailed routing took 3.5 hours at 8 threads in r06. Global routing now
-  leaves half of M2 and a third of M3 to the pins, and legalization pads each
-  cell by a site; their effect on detailed routing is not yet measured.
+- The power grid's M7 straps are 1.088 um wide, against the kit's
+  maximum of 0.64 um (drc, 125 markers in r08). The grid script needs
+  narrower straps, and the chain a new run from the floorplan.
+- The ECO stage's detailed routing on r08 left 635 violations after its
+  first pass (27 minutes, 42.7 GB) and was stopped in its second, which
+  walks the whole design again. It is not yet shown to converge, and at two
+  or three full passes it costs about as much as the main routing. It must
+  run alone: beside a sign-off run it was killed for memory.
+- The whole sign-off run of r08 judged a final database built from the
+  routed database before the ECO stage, not the one `make signoff` builds.
+- Clock insertion and skew by `make measure` on a routed database are not
+  yet measured. Sign-off's own clock figures on r08 (before the ECO): mean
+  arrival at the port registers 271.8 ps at SS, skew 59.9 ps, clock slew
+  42.3 ps at TT, port skew within 28 ps.
+- The clock stage names each group buffer and its net alike
+  (`clk_group_N`); the final stage renames the nets, since Verilog refuses
+  the clash. The clock stage keeps the names until it next runs anyway.
 - The hand-off views (`make views`) were built and checked only on the r06
   database. Their timing models carry no derates, which hides the FF hold
   miss at the vertex inputs (+27.0 ps in the model against -3.1 ps at
-  sign-off); Integration notes say so. No release run has been made.
+  sign-off in r06); the integration notes say so. No release run has been
+  made.
 - Mutants: the default draw catches 24 of 30 against a bar of 26, and stands
   in `signoff/pending`. The six survivors were each worked through from the
   ports, and no legal port sequence reaches them: four are logic that the
@@ -118,7 +118,7 @@ or a failing test.
 - `vtx_ready` is a register computed from the next state, with no skid buffer
   behind it: it falls in the cycle after any beat that may close a block, so
   no beat needs to be held.
-- Not yet run: `test-measure` on a final database.
+- Not yet run: `measure` and `test-measure` on a final database.
 
 ## Using the repository
 
