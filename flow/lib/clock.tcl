@@ -7,6 +7,10 @@ proc add_clock_buffer {master_name name in_net out_name x y} {
   if {$master eq "NULL"} {
     error "Clock: no cell $master_name"
   }
+  # Verilog keeps nets and instances in one name space: refuse a net that would share an instance's name
+  if {$out_name eq $name || [$block findInst $out_name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    error "Clock: buffer $name and net $out_name would share a name with another object"
+  }
   set inst [odb::dbInst_create $block $master $name]
   set out_net [odb::dbNet_create $block $out_name]
   $out_net setSigType CLOCK
@@ -200,7 +204,7 @@ proc group_flop_loads {net master_name size extent prefix} {
   set drivers {}
   set index 0
   foreach group [split_by_location $flops $size $extent] {
-    set driver [add_clock_buffer $master_name ${prefix}_$index $net ${prefix}_$index 0 0]
+    set driver [add_clock_buffer $master_name ${prefix}_$index $net ${prefix}_net_$index 0 0]
     set out [[$driver findITerm Y] getNet]
     foreach iterm $group {
       $iterm disconnect
@@ -298,7 +302,7 @@ proc balance_units {units label master percentile share rounds {stage 20.0}} {
       lassign $unit inst input outputs
       if {$reference - $arrival > $share * $stage} {
         set net [$input getNet]
-        set pad [add_clock_buffer $master clk_pad_$::pbc_clock_pads $net clk_pad_$::pbc_clock_pads 0 0]
+        set pad [add_clock_buffer $master clk_pad_$::pbc_clock_pads $net clk_pad_net_$::pbc_clock_pads 0 0]
         incr ::pbc_clock_pads
         $input disconnect
         $input connect [[$pad findITerm Y] getNet]

@@ -6,8 +6,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Give a new name to every net that shares its name with an instance. Verilog keeps nets and instances in
-# one name space, and the clock stage's group buffers drive nets of their own names (clk_group_N), which
-# the sign-off netlist readers refuse.
+# one name space, and the sign-off netlist readers refuse a clash. Up to r08 the clock stage's group buffers
+# drove nets of their own names (clk_group_N); the clock stage now names such nets apart and refuses a
+# clash, so this is a guard for any other stage's names.
 set block [ord::get_db_block]
 set instance_names [dict create]
 foreach inst [$block getInsts] {

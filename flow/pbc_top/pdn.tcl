@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 links M6 to M8, both horizontal, at the M5 pitch; M8 spreads the current of each M9 feed column
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 1.0
+# M7 links M6 to M8, both horizontal, at half the M5 pitch; M8 spreads the current of each M9 feed column.
+# The DRC deck allows M7 at most 0.64 um wide (M7.W.2), so M7 has twice as many straps of 0.544 um as the
+# r07 grid had of 1.088 um: the same metal, within the rule.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 11.8 -pitch 30.0 -offset 6.7
 
