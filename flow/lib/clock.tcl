@@ -238,9 +238,23 @@ proc group_drivers {clock prefix} {
   return $drivers
 }
 
-# The tree builder's leaf buffers (clkbuf_*) above a clock's group drivers, each with the outputs of the
-# drivers it feeds, as {instance input outputs} triples of odb objects
-proc leaf_units {drivers} {
+# Loads on a clock net, other than the given input pins, that drive a net of their own: deeper branches of
+# the tree. The tree builder's dummy loads drive none and are not counted.
+proc branch_loads {net own} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || $iterm in $own} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# The group drivers' inputs below each of the tree builder's buffers (clkbuf_*), as a dict by buffer name
+proc leaf_members {drivers} {
   set members {}
   foreach driver $drivers {
     lassign $driver inst input output
@@ -251,13 +265,61 @@ proc leaf_units {drivers} {
       }
     }
     if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} continue
-    dict lappend members [$leaf getName] $output
+    dict lappend members [$leaf getName] $input
   }
-  set units {}
-  dict for {name outputs} $members {
+  return $members
+}
+
+# A tree buffer that drives group drivers and a deeper branch as well (the tree builder does this where a
+# branch is short, and where it adds a buffer on a long wire) reaches its own drivers one level early, and a
+# pad at its input would delay the deeper branch too. Give its drivers a buffer of their own, of the same
+# master, at their centre: the level that the tree builder left out. Returns the number of buffers added.
+proc split_mixed_leaves {drivers prefix} {
+  set index 0
+  dict for {name inputs} [leaf_members $drivers] {
     set leaf [[ord::get_db_block] findInst $name]
-    lappend units [list $leaf [$leaf findITerm A] $outputs]
+    set net [[$leaf findITerm Y] getNet]
+    if {[branch_loads $net $inputs] == 0} continue
+    set buffer [add_clock_buffer [[$leaf getMaster] getName] ${prefix}_$index $net ${prefix}_net_$index 0 0]
+    set out [[$buffer findITerm Y] getNet]
+    foreach iterm $inputs {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    place_near $buffer {*}[pins_centre $inputs]
+    incr index
   }
+  return $index
+}
+
+# The tree builder's leaf buffers (clkbuf_*) above a clock's group drivers, each with the outputs of the
+# drivers it feeds, as {instance input outputs} triples of odb objects. A buffer that also feeds a deeper
+# branch is left out, since a pad at its input would delay that branch too; split_mixed_leaves leaves none.
+proc leaf_units {drivers} {
+  set outputs {}
+  foreach driver $drivers {
+    lassign $driver inst input output
+    set leaf ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} continue
+    dict lappend outputs [$leaf getName] $output
+  }
+  set members [leaf_members $drivers]
+  set units {}
+  set skipped 0
+  dict for {name outs} $outputs {
+    set leaf [[ord::get_db_block] findInst $name]
+    if {[branch_loads [[$leaf findITerm Y] getNet] [dict get $members $name]] > 0} {
+      incr skipped
+      continue
+    }
+    lappend units [list $leaf [$leaf findITerm A] $outs]
+  }
+  puts "Clock: [llength $units] leaf buffers to balance, $skipped left out for the deeper branches they feed"
   return $units
 }
 

@@ -32,6 +32,7 @@ read_constraints
 # third quartile of the group drivers' arrivals. The tree builder left them 60 to 80 ps apart at SS with
 # placement parasitics (the record of run r07).
 set drivers [group_drivers clk clk_group]
+puts "Clock: [split_mixed_leaves $drivers clkbuf_split] tree buffers split from the deeper branches they feed"
 set pads [balance_units [leaf_units $drivers] "clk leaves" BUFx4f_ASAP7_75t_SL 75 0.5 3]
 set units [lmap driver $drivers {list [lindex $driver 0] [lindex $driver 1] [list [lindex $driver 2]]}]
 incr pads [balance_units $units "clk drivers" BUFx4f_ASAP7_75t_SL 75 1.0 2]
