@@ -150,8 +150,10 @@ fixes are part of Specification and Interface.
        91.2, 84.3 and 85.8 ps, with extracted parasitics. Run r07, clock
        stage with placement parasitics: every flop one level below a local
        gate copy or group buffer, insertion 339.9, 283.1 and 254.8 ps,
-       skew 61.9, 68.3 and 74.2 ps at SS, TT and FF. Open until the routed
-       figures meet them.
+       skew 61.9, 68.3 and 74.2 ps at SS, TT and FF. Run r09, ``make
+       measure`` on the final database that ``make signoff`` builds, with
+       extracted parasitics: insertion 323.2, 271.2 and 246.7 ps, skew 50.0,
+       60.9 and 70.9 ps at SS, TT and FF. Closed by r09.
    * - R14
      - The grid has no M7 link, and a 40 um feed pitch misses 3% over the
        macros
@@ -167,8 +169,11 @@ fixes are part of Specification and Interface.
        on 0.12 um M5 and 0.288 um M6 straps between M7 straps 21.6 um and
        M8 straps 30 um apart, not in the vias. With dense M5 and M6 over
        the SRAMs and M7 and M8 dense and wide, the grid solves to 1.33% and
-       1.79% on the r07 database (an estimate). Open until sign-off judges a
-       routed database with it.
+       1.79% on the r07 database (an estimate). Run r08, sign-off on the
+       routed database: 1.51% and 1.73%, but its 1.088 um M7 straps broke the
+       kit's 0.64 um M7 width. Run r09, the M7 metal as twice as many straps
+       of 0.544 um: sign-off ir 1.62% on VDD and 1.32% on VSS on the database
+       that ``make signoff`` builds. Closed by r09.
    * - S1
      - A commit moves the write address in mid-block
      - The first fix for R6 loaded a new base into the writer at once. A

@@ -101,3 +101,14 @@ r03, which gives it at FF.
      - 0 after 7 passes
      - 14,842 hold buffers, 8.57% of cell area, at global routing
      - `r08_routed.rst <r08_routed.rst>`_
+   * - r09
+     - 7ae8268, 0da1517
+     - from the floorplan: grid within the M7 width rule, clock-stage fix,
+       routed, ECO stage, final stage, whole sign-off run (recorded)
+     - -8.2 at SS on 1 endpoint (sign-off)
+     - -8.2
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0 after 5 passes; ECO 0 after 4
+     - 12,602; 14,352 hold buffers, 8.31% of cell area
+     - `r09_closure.rst <r09_closure.rst>`_

@@ -176,3 +176,230 @@ The narrower M7 straps took 4.6% of M7's routing resource (669,837 against
 702,381 in r08), and M7 carries 5.05% of it. The global-routing database
 holds 14,331 hold buffers, 8.29% of the cell area, and 6.78% SLVT cells
 (``scripts/measure_targets.py --only cells``).
+
+Detailed routing
+----------------
+
+Detailed routing took 1 hour 45 minutes at 8 threads (12.8 CPU hours, peak
+41.6 GB) and ended with no violation, as in r08. Violations after the first
+pass, by kind and layer::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    305      0    295      0    229      0     92      0
+   EOL                  0      0   1159      0    121      0     94      0     35      0     14      0      1
+   Metal Spacing      139      0    486      0   1027      0    512      0    131      0     76      0     14
+   Recheck             24      0   5592      0   2764      0   1498      0    161      0     62      0      9
+   Short                0      1   1680     40    509     35   1251     68    657     78    209      6     65
+   eolKeepOut           0      0   7515      0    568      0   1519      0   1175      0    190      0      9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Minutes (r09)
+     - Violations after it (r09)
+     - Minutes (r08)
+     - Violations after it (r08)
+   * - 1
+     - 38
+     - 30,415
+     - 38
+     - 29,932
+   * - 2
+     - 43
+     - 2,607
+     - 43
+     - 2,504
+   * - 3
+     - 16
+     - 1,127
+     - 13
+     - 1,194
+   * - 4
+     - 5
+     - 20
+     - 4
+     - 24
+   * - later
+     - under 1
+     - 0
+     - under 1
+     - 4, 1, 0
+
+Total wire length 853,106 um (r08: 853,088), 936,867 vias. M7 carries
+19,144 um of signal wire.
+
+.. image:: pictures/pbc_top_routed_r09.png
+   :width: 100%
+
+The routed block before the ECO stage (``scripts/save_image.tcl`` on
+``5_3_fillcell.odb``).
+
+The ECO stage
+-------------
+
+The ECO stage (``make final``, which runs it first) took about 75 minutes:
+extraction, repair, and detailed routing of the changed nets. Its own
+extraction of the routed database, read at each corner, gave (flow's
+figures, before and after)::
+
+   before: worst slack max -9.4   worst slack min -5.1   tns max -9.4   tns min -6.9
+   u_vtx_ingest.second_slot[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1204.2 1213.6   -9.4 (VIOLATED)
+
+   [INFO RSZ-0034] Found 20 slew violations.
+   [INFO RSZ-0038] Inserted 24 buffers in 18 nets.
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+       final | ... |    2.441 | ... | u_dedupe.forward_entry\[22\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0046] Found 21 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   ECO: 95 nets changed
+
+   after:  worst slack max -8.2   worst slack min 5.0    tns max -8.2   tns min 0.0
+   u_vtx_ingest.second_slot[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1204.5 1212.7   -8.2 (VIOLATED)
+
+Its detailed routing converged this time, in two full passes and two
+short ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Minutes
+     - Violations after it
+     - Peak memory
+   * - 1
+     - 31
+     - 668
+     - 42.7 GB
+   * - 2
+     - 29
+     - 48
+     - 43.1 GB
+   * - 3
+     - under 1
+     - 22
+     -
+   * - 4
+     - under 1
+     - 0
+     -
+
+Hold was repaired (worst -5.1 ps to +5.0 ps), but the one setup endpoint
+was not: the repair read it as fixed by one Vt swap (+2.4 ps worst after
+it), and extraction after routing gave -8.2 ps. The repair session reads
+the extracted parasitics from SPEF and warned twice
+``EST-0027 no estimated parasitics. Using wire load models``: a net whose
+driver the repair changes loses its extracted parasitics and is then timed
+with wire-load models, which here are far kinder than the routed wire. The
+repair therefore judges its own setup moves on the wrong wires. The fix
+belongs in ``flow/pbc_top/eco.tcl``: estimate parasitics for the changed
+nets (placement or global-routing estimate) before the repair, and repair
+setup with a margin that covers the gap. That needs another ECO run of
+about 75 minutes and was not made in this run.
+
+Final stage and whole sign-off
+------------------------------
+
+The final stage took 11 minutes and renamed no net: the clock stage's
+names no longer clash. ``signoff run signoff/pbc_top.toml --record -j 8``
+then judged the database that ``make signoff`` builds (33 minutes; the
+same run as the first step of ``make signoff``, with ``--record``). The
+project's own checks of ``make signoff`` ran beside it and after it::
+
+   SIGNOFF FAIL pbc_top (not signed off): 24 passed; failed: drc, slack, electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst place13233/A 0.332 ns (at most 0.32), wire30085/Y 0.3218 ns (at most 0.32)
+   FAIL  slack        41 of 43 items passed
+        fail setup/func/SS: -0.008186 ns (at least 0), u_dedupe.stage3_tag[7]$_DFF_P_/QN to u_vtx_ingest.second_slot[5]$_DFFE_PP_/D; 1 of 31364 endpoints miss
+        fail pending/hold/*/FF: nothing fails under the pending row pbc_top:slack:hold/*/FF: remove the row
+   FAIL  drc          3 of 4 items passed
+        fail pending/rule/M7.W.2: nothing fails under the pending row pbc_top:drc:rule/M7.W.2: remove the row
+   PASS  ir           2 of 2 items passed
+
+drc now fails only on its stale pending row: the narrower M7 straps broke
+no judged rule. The two stale rows are removed from ``signoff/pending``
+and rows for the setup and slew misses added; no run has judged the list
+since.
+
+.. list-table:: Sign-off figures (sign-off's own, extracted)
+   :header-rows: 1
+
+   * - Figure
+     - r08 (before the ECO, not recorded)
+     - r09
+   * - Setup, SS / TT / FF (ps)
+     - +7.8 at SS
+     - **-8.2** / +134.4 / +193.4
+   * - Hold, SS / TT / FF (ps)
+     - -5.2 at FF
+     - +11.6 / +8.6 / +5.0
+   * - Slew over 320 ps at SS
+     - none
+     - **2 pins** (332.0 and 321.8 ps)
+   * - Clock slew (ps)
+     - 42.3
+     - 39.6
+   * - Clock skew, sign-off's figure (ps)
+     - 59.9
+     - 53.2
+   * - Mean clk arrival at the port registers, SS (ps)
+     - 271.8
+     - 274.8
+   * - Static drop, VDD / VSS
+     - 1.51% / 1.73%
+     - 1.62% / 1.32%
+   * - drc
+     - 125 markers of M7.W.2
+     - no judged marker
+   * - Power (mW)
+     - 169.1
+     - 169.4
+   * - Cell area (um2)
+     - 12,622
+     - 12,602
+   * - Wire length (um)
+     - 853,088
+     - 852,999
+
+The project's own checks on the final netlist and database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Outcome
+   * - ``make scan-sim``, ``test-scan-sim``
+     - pass, and the check fails on both broken netlists
+   * - ``make xprop-sim``, ``test-xprop-sim``
+     - pass, and the check fails on the unreset flop
+   * - ``make measure``
+     - MEASURE PASS, 11 targets met (below)
+   * - ``make test-measure``
+     - pass
+
+``make measure`` on ``6_final.odb``, with its own extraction::
+
+   Hold buffers                      under 10 % of cell area    8.31 % (14352 cells, 1046.9 of 12602 um2)                              pass
+   SLVT share                        at most 32 % of cells      6.78 % (6397 of 94299 cells)                                           pass
+   clk insertion, SS                 at most 350 ps             323.2 ps at u_block_drain.u_oct_encode.next_triple[64]$_DFFE_PP_/CLK   pass
+   clk skew, SS                      at most 80 ps              50.0 ps (273.3 to 323.2 over 12673 flops and 20 SRAM pins, extracted)  pass
+   clk insertion, TT                 at most 350 ps             271.2 ps at u_block_drain.u_oct_encode.next_triple[64]$_DFFE_PP_/CLK   pass
+   clk skew, TT                      at most 80 ps              60.9 ps (210.3 to 271.2 over 12673 flops and 20 SRAM pins, extracted)  pass
+   clk insertion, FF                 at most 350 ps             246.7 ps at u_block_drain.u_oct_encode.next_triple[64]$_DFFE_PP_/CLK   pass
+   clk skew, FF                      at most 80 ps              70.9 ps (175.7 to 246.7 over 12673 flops and 20 SRAM pins, extracted)  pass
+   ring_clk insertion and skew, SS   report only                227.4 ps and 57.0 ps over 682 flops                                    report
+
+Clock insertion and skew meet their limits at every corner on the routed
+and extracted database for the first time (r06: 457.8 ps and 91.2 ps at
+SS). ``make views`` and ``make test-views`` were started after the sign-off
+run; their outcome is not part of this record.
+
+Open after r09
+--------------
+
+- Setup at SS on one endpoint and slew on two pins, both left by the ECO
+  stage's repair on wire-load parasitics (see the ECO stage above).
+- The pending list after the row changes has not been judged by a run.
+- Mutants: 24 of 30, as before.

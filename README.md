@@ -9,16 +9,18 @@ descriptor for each block. A register ring on its own clock programs it. The
 block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 1.0 GHz, with 18 SRAM macros.
 
-![Routed pbc_top](runs/pictures/pbc_top_routed_r08.png)
+![Routed pbc_top](runs/pictures/pbc_top_routed_r09.png)
 
-The design is **not signed off**. Run r08 took the r07 clocked database
-through global routing and detailed routing (clean, 1 h 38 min against
-3 h 30 min in r06). `signoff run` ran whole on a final database built from
-the routed database before the ECO stage, whose own routing was stopped
-for time: setup, slew, clock slew and parasitics pass, and hold misses by
-5.2 ps at FF on 10 of 31,373 endpoints, which the ECO stage is there to
-repair. The database that `make signoff` builds, with the ECO, has not yet
-been judged. Each miss is a row in `signoff/pending`. The RTL is frozen (see below).
+The design is **not signed off**. Run r09 rebuilt the chain from the
+floorplan on the committed flow, with the power grid's M7 straps within the
+kit's width rule and a clock-stage fix, through the ECO stage and the final
+stage, and `signoff run` judged whole the database that `make signoff`
+builds. Hold, drop, clock, parasitics and the project's own scripts pass.
+Setup misses by 8.2 ps at SS on one of 31,364 endpoints and two pins
+exceed the 320 ps slew limit at SS, both left by the ECO stage, whose
+repair timed the nets it changed with wire-load models instead of their
+extracted wire. Each miss is a row in `signoff/pending`. The RTL is frozen
+(see below).
 
 ## Targets and results
 
@@ -29,36 +31,40 @@ parasitics extracted from the routed database; clock figures are from
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.8 ps setup at SS, TNS 0 (sign-off, func and shift) | r06 |
-| Clocked setup and hold | closed at SS and FF | setup met at every corner (+9.3 ps at SS); **hold missed** by 5.2 ps at FF on 10 of 31,373 endpoints before the ECO stage | r08 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | **missed** by 8.2 ps at SS on 1 of 31,364 endpoints (`u_dedupe.stage3_tag[7]` to `u_vtx_ingest.second_slot[5]`), TNS -8.2 ps (sign-off, func) | r09 |
+| Clocked setup and hold | closed at SS and FF | hold met at every corner; setup met but for the endpoint above | r09 |
 | Ring clock | 100 MHz, asynchronous | met (sign-off) | r06 |
-| Scan shift | 200 MHz | setup met in shift at every corner; the FF hold miss above is on the same vertex inputs | r06 |
+| Scan shift | 200 MHz | setup and hold met in shift at every corner (sign-off) | r09 |
 | Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r06 |
-| Clock insertion | at most 350 ps | **missed** in r06 at SS and TT: 457.8 ps at SS, 362.5 at TT, 315.6 at FF (extracted); r07 clock stage 339.9, 283.1 and 254.8 ps (placement parasitics, not routed) | r06, r07 |
-| Clock skew, flops and SRAM pins | at most 80 ps | **missed** in r06: 91.2 ps at SS, 84.3 at TT, 85.8 at FF; r07 sixth clock stage 61.9, 68.3 and 74.2 ps (placement parasitics, not routed) | r06, r07 |
-| SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r06 37.8 to 38.1 ps; r07 10.8 ps at SS, 19.7 at TT, 26.3 at FF | r06, r07 |
-| Hold buffers | under 10% of cell area | 8.57% (14,842 cells) at global routing, before the ECO stage's 67 | r08 |
-| SLVT share | at most 32% of cells | 6.57% (6,219 of 94,631) at global routing | r08 |
+| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.7 at FF (`make measure`, extracted) | r09 |
+| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted) | r09 |
+| SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r09 clock stage (placement parasitics) 12.0 ps at SS, 19.2 at TT, 24.7 at FF | r09 |
+| Hold buffers | under 10% of cell area | 8.31% (14,352 cells) on the final database | r09 |
+| SLVT share | at most 32% of cells | 6.78% (6,397 of 94,299) on the final database | r09 |
 | Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
-| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing and lvs pass; drc fails on the grid's M7 straps | r08 |
-| Static IR drop | within 3% per rail | 1.51% on VDD, 1.73% on VSS (sign-off); the grid breaks the M7 width rule | r08 |
-| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r08 final netlist (before the ECO stage) | r08 |
-| Reset | no control output unknown after reset | `make xprop-sim` passes on the r08 final netlist (before the ECO stage) | r08 |
+| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass | r09 |
+| Static IR drop | within 3% per rail | 1.62% on VDD, 1.32% on VSS (sign-off) | r09 |
+| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r09 final netlist | r09 |
+| Reset | no control output unknown after reset | `make xprop-sim` passes on the r09 final netlist | r09 |
 | Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b |
 | Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b |
 | Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open, see below), 19 of 20 | sign-off function run on 76b267b |
 
-The whole `signoff run` of r08 (25 minutes at 12 cores), on a final
-database built from the routed database before the ECO stage, passes lock,
-size, placement, structure, design, bench, grid, coverage, equiv,
-crossings, parasitics, corners, lvs, power, macros, gatesim, exceptions,
-constrained, sdc, routing, rtl and goals, and the drop is 1.51% on VDD and
-1.73% on VSS. It fails drc on the power grid's M7 straps, which are wider
-than the kit's 0.64 um limit (125 markers), and hold at FF as above;
-mutants stays open, and record fails because the figures moved from the
-r06 record. The run was not recorded. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
+The whole `signoff run` of r09 (33 minutes at 8 cores, with `--record`),
+on the database that `make signoff` builds, passes lock, size, structure,
+bench, design, placement, coverage, grid, crossings, equiv, lvs,
+parasitics, corners, power, macros, ir, gatesim, constrained, exceptions,
+clocks, sdc, rtl, routing and goals, and drc on every judged rule. Hold is
++5.0 ps at FF, the drop 1.62% on VDD and 1.32% on VSS, clock slew 39.6 ps,
+sign-off's clock skew 53.2 ps and mean clk arrival 274.8 ps at SS. It
+fails setup (-8.2 ps at SS on one endpoint) and slew (two pins over 320 ps
+at SS), and mutants stays open. Its drc and slack checks also failed on the
+two pending rows (the M7 width and FF hold) that no longer had anything to
+fail; those rows are removed and the setup and slew rows added since, so
+the pending list now matches the run but has not been judged by a run of
+its own. The run wrote its figures to `runs/signoff.csv`.
 
 ## RTL freeze
 
@@ -79,23 +85,14 @@ or a failing test.
 
 ## Open items
 
-- The power grid's M7 straps are 1.088 um wide, against the kit's
-  maximum of 0.64 um (drc, 125 markers in r08). The grid script needs
-  narrower straps, and the chain a new run from the floorplan.
-- The ECO stage's detailed routing on r08 left 635 violations after its
-  first pass (27 minutes, 42.7 GB) and was stopped in its second, which
-  walks the whole design again. It is not yet shown to converge, and at two
-  or three full passes it costs about as much as the main routing. It must
-  run alone: beside a sign-off run it was killed for memory.
-- The whole sign-off run of r08 judged a final database built from the
-  routed database before the ECO stage, not the one `make signoff` builds.
-- Clock insertion and skew by `make measure` on a routed database are not
-  yet measured. Sign-off's own clock figures on r08 (before the ECO): mean
-  arrival at the port registers 271.8 ps at SS, skew 59.9 ps, clock slew
-  42.3 ps at TT, port skew within 28 ps.
-- The clock stage names each group buffer and its net alike
-  (`clk_group_N`); the final stage renames the nets, since Verilog refuses
-  the clash. The clock stage keeps the names until it next runs anyway.
+- Setup and slew after the ECO stage (r09): -8.2 ps at SS on
+  `u_dedupe.stage3_tag[7]` to `u_vtx_ingest.second_slot[5]`, and two pins
+  over 320 ps at SS (332 ps worst). The ECO stage reads its parasitics from
+  SPEF, and a net whose driver it changes then loses them and is timed with
+  wire-load models (`EST-0027`), so it took the setup endpoint as fixed by a
+  Vt swap and the slew pins as fixed by sizing. `flow/pbc_top/eco.tcl` needs
+  estimated parasitics for the changed nets and a setup margin, and another
+  ECO run of about 75 minutes.
 - The hand-off views (`make views`) were built and checked only on the r06
   database. Their timing models carry no derates, which hides the FF hold
   miss at the vertex inputs (+27.0 ps in the model against -3.1 ps at
@@ -118,7 +115,8 @@ or a failing test.
 - `vtx_ready` is a register computed from the next state, with no skid buffer
   behind it: it falls in the cycle after any beat that may close a block, so
   no beat needs to be held.
-- Not yet run: `measure` and `test-measure` on a final database.
+- `make measure` and `make test-measure` on the r09 final database pass
+  (11 targets met).
 
 ## Using the repository
 
