@@ -13,6 +13,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PBC_ECO_IN) 5_route.sdc
 source flow/pbc_top/setup.tcl
 set block [ord::get_db_block]
+# The flow's cell list, which each of the platform's stage scripts sets for itself and load_design does not. In
+# r09 the ECO stage ran without it, and its repair put 13 HB1xp67 and 21 HB4xp67 cells, which the list bars,
+# into the block: a HB1xp67 slew buffer took 102 ps on the one path that then missed setup.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Constraints against the built tree, as in the clock stage
 set ::clock_tree_built 1
@@ -51,7 +55,28 @@ proc report_corners {label} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+# The repair times the nets that it changes with the wire estimate of the parasitics source in force, and with
+# wire-load models where none is set (EST-0027): in r09 a net that the repair had buffered or resized lost its
+# extracted parasitics, was timed with no wire, and one setup path that it read as met at +2.4 ps came out at
+# -8.2 ps once routed. So the placement estimate is made first, to be the source for changed nets, and the
+# extraction is read over it. Since the estimate replaces every net's parasitics, the worst slacks read after
+# it must equal those read from the extraction alone, or the stage stops.
+proc worst_slacks {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+}
 read_extracted $::env(PBC_ECO_SPEF)
+set extracted [worst_slacks]
+estimate_parasitics -placement
+set estimated [worst_slacks]
+read_extracted $::env(PBC_ECO_SPEF)
+set overlaid [worst_slacks]
+puts [format "ECO: worst slack max / min (ps): extracted %.1f / %.1f, estimated %.1f / %.1f, extracted over the estimate %.1f / %.1f" \
+  {*}[lmap value [concat $extracted $estimated $overlaid] {expr {$value * 1e12}}]]
+foreach a $extracted b $overlaid {
+  if {abs($a - $b) > 1e-14} {
+    error "ECO: the extracted parasitics read over the placement estimate do not give the extracted slacks"
+  }
+}
 report_corners before
 
 # Each net's pins and the placement of their cells, to find the nets that the repair changes
@@ -80,9 +105,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design_helper
-# The hold margin here is smaller than the earlier stages' (backend.mk), since the wires are extracted
+# The hold margin here is smaller than the earlier stages' (backend.mk), since the wires are extracted. Setup
+# gets a margin of its own here: a changed net is timed on its placement estimate until it is routed again.
 set ::env(HOLD_SLACK_MARGIN) 5
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper
+puts "ECO: after repair, changed nets on their placement estimate"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
 # Only new and resized cells move
 foreach inst $fixed {
   $inst setPlacementStatus LOCKED
