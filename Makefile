@@ -321,7 +321,8 @@ views-check:
 	exit $$status
 
 # Show that each views check fails on a broken view: an abstract with two south pins swapped, an SS model
-# without vtx_valid, an SS model with a slow clock-to-output arc on vtx_ready, and a netlist without a macro
+# without vtx_valid, an SS model with a slow clock-to-output arc on vtx_ready, the SS model given as the FF
+# model, and a netlist without a macro
 test-views:
 	@test -f $(VIEWS_OUT)/pbc_top.lef || { echo "test-views: no views in $(VIEWS_OUT), run make views first"; exit 1; }
 	mkdir -p $(VIEWS_OUT)/tests
@@ -340,6 +341,9 @@ test-views:
 	! $(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/tests/work \
 		SS=$(VIEWS_OUT)/tests/slow_arc.lib > $(VIEWS_OUT)/tests/slow_arc.log
 	grep -q "FAIL: SS: vtx_ready setup against clk: .* outside its window" $(VIEWS_OUT)/tests/slow_arc.log
+	! $(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/tests/work \
+		SS=$(VIEWS_OUT)/pbc_top_SS.lib FF=$(VIEWS_OUT)/pbc_top_SS.lib > $(VIEWS_OUT)/tests/slow_as_fast.log
+	grep -q "FAIL: FF: clk insertion .* ps is not below the SS model's" $(VIEWS_OUT)/tests/slow_as_fast.log
 	python3 tests/cases/drop_macro.py $(VIEWS_OUT)/pbc_top.v $(VIEWS_OUT)/tests/dropped_macro.v
 	! $(VIEWS_PYTHON) scripts/views/check_netlist.py $(VIEWS_ODB) $(VIEWS_OUT)/tests/dropped_macro.v \
 		> $(VIEWS_OUT)/tests/dropped_macro.log

@@ -13,6 +13,10 @@ SUPPLIES = {"POWER": "power", "GROUND": "ground"}
 TIMEOUT_S = 600
 
 failures = []
+# Each model's clock insertion, by corner, for the comparison across corners
+corner_insertions = {}
+# The corners from slow to fast
+CORNER_ORDER = ["SS", "TT", "FF"]
 
 
 def check(condition, message):
@@ -186,6 +190,7 @@ def check_corner(corner, model, work, wrapper, ports, clocks, windows, held):
     # model does not give; the middle of its clock tree path range stands in for it.
     insertion = {}
     found = insertions(model)
+    corner_insertions[corner] = found
     for name in clocks:
         values = found.get(name, {})
         if check("min" in values and "max" in values, f"{corner}: the model gives no clock insertion for {name}"):
@@ -238,6 +243,21 @@ def check_corner(corner, model, work, wrapper, ports, clocks, windows, held):
           f"constant; without a window in the mode: {' '.join(unbudgeted)}")
 
 
+# A model written with several corners loaded can carry the slow corner's delays in the fast view, which hides
+# hold misses at the top. Each clock's latest insertion must fall from each corner to the next faster one.
+def compare_corners(clocks):
+    given = [corner for corner in CORNER_ORDER if corner in corner_insertions]
+    for slow, fast in zip(given, given[1:]):
+        for name in clocks:
+            slow_max = corner_insertions[slow].get(name, {}).get("max")
+            fast_max = corner_insertions[fast].get(name, {}).get("max")
+            if slow_max is None or fast_max is None:
+                continue
+            if check(fast_max < slow_max, f"{fast}: {name} insertion {fast_max:.1f} ps is not below the {slow} model's "
+                     f"{slow_max:.1f} ps, so the {fast} model may carry another corner's delays"):
+                print(f"  {name}: latest insertion falls from {slow} ({slow_max:.1f} ps) to {fast} ({fast_max:.1f} ps)")
+
+
 def main():
     if len(sys.argv) < 5:
         print("usage: openroad -python check_liberty.py BLOCK.odb CONFIG.toml WORK CORNER=MODEL.lib ...")
@@ -260,6 +280,7 @@ def main():
     write_wrapper(wrapper, ports)
     for corner, model in models:
         check_corner(corner, model, work, wrapper, ports, clocks, windows, held)
+    compare_corners(clocks)
     finish()
 
 
