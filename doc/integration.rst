@@ -34,14 +34,16 @@ and checks each against the database before you receive it.
    ===================================  ==================================================================
 
 Each model is written in a session of its own corner, so the fast model
-carries the fast clock-to-output. The models carry no derates:
-``write_timing_model`` sets the constraints' derates aside, and on the vertex
-inputs the FF model reads hold 28 ps kinder than the block's own sign-off
-(+24.9 against -3.1 ps on ``vtx_data[30]`` in run r06). Apply your own derate
-or margin at the ports when you time the GPU top with the models, or time it
-flat with the netlist and SPEF. The models also give clock-to-output as one
-late value, which is optimistic for hold at your registers by up to 80 ps at
-SS (``vtx_ready``).
+carries the fast clock-to-output, and the model check holds each clock's
+latest insertion to fall from SS to TT to FF. The models carry no derates:
+``write_timing_model`` sets the constraints' derates aside. In run r10 the
+FF model gives at worst +28.8 ps of hold on the vertex inputs
+(``vtx_data[60]``), where the block's own sign-off gives +10.2 ps
+(``vtx_data[36]``). Apply your own derate or margin at the ports when you
+time the GPU top with the models, or time it flat with the netlist and
+SPEF. The models also give clock-to-output as one late value, which in run
+r06 was optimistic for hold at your registers by up to 80 ps at SS
+(``vtx_ready``); that figure was not measured again on r10.
 
 Pins
 ----
@@ -63,9 +65,11 @@ Power
 VDD and VSS are the M9 straps of the block, 3.2 um wide and 30 um apart for
 each rail. Feed them from the GPU top at points 30 um apart or closer along
 every strap, as ``signoff/pbc_top.toml`` lists them. The block routes its
-signals up to M7 and uses M8 and M9 for its grid only. Its macros are
-estimated at 84 mW in all (6 mW for each of the twelve 64x256 macros, 2 mW for
-each of the other six), about half of the block's 170 mW.
+signals up to M7 and uses M8 and M9 for its grid only. Sign-off's power
+check gives 169.4 mW for the block at the typical corner on its workload,
+140.3 mW of it in the macros, from their Liberty views and the
+specification's estimate for each macro (6 mW for each of the twelve 64x256
+macros, 2 mW for each of the other six), in run r10.
 
 Static IR drop adds across the levels, so the limit of 3% per rail at the
 typical corner is shared out between them.
@@ -80,12 +84,11 @@ typical corner is shared out between them.
    Total                                               3%       21 mV
    ==================================================  =======  ========
 
-The block's share is its estimated drop: 1.33% on VDD and 1.79% on VSS,
-worst at the dedupe SRAMs on the west edge, from a solve of the grid with the
-r06 sign-off run's power on the clocked database of run r07. The routed
-block's sign-off drop replaces it. In run r06, on a thinner grid, sign-off
-read 9.23% and 11.08%. If the measured figure is above 1.8%, your share
-shrinks by the difference.
+The block's sign-off drop in run r10 is 1.62% on VDD (11.3 mV, at a dedupe
+SRAM on the west edge) and 1.32% on VSS (9.2 mV), with ideal supplies at the
+66 feed points of each rail: within its 1.8% share. Your share is what the
+feed points may drop below the bumps. The macros' power is an estimate (see
+Macro models), and so is the drop.
 
 Port timing
 -----------
@@ -137,6 +140,24 @@ ring clock slower, hold ``rst_n`` low for four of its cycles. After
 committed configuration from the ring, so the ring must be out of reset and
 its clock running.
 
+Either reset may be asserted alone, while the other domain runs:
+
+- ``rst_n`` alone clears every core pipeline, the dedupe valid bits, the
+  staged blocks, the write state and the descriptor queue. Blocks in flight
+  are lost without a descriptor, so your fabric hub must not wait for their
+  write responses. ``vtx_ready``, ``axi_awvalid``, ``axi_wvalid``,
+  ``axi_bready`` and ``desc_valid`` fall in the same cycle as ``rst_n``. The
+  core then asks the ring for the committed configuration, and its status
+  counts restart from zero.
+- ``ring_rst_n`` alone returns every ring register, the committed copy and the
+  commit sequence to their reset values. The core keeps running on the copy
+  it holds, and takes a new one only at the next commit or when it asks.
+  ``ring_out_valid`` falls in the same cycle as ``ring_rst_n``. A flit that
+  arrives in the first two ``ring_clk`` cycles after the release is dropped,
+  so the ring master must wait two cycles before it sends.
+
+Interface, Resets gives the same table from the block's side.
+
 Scan
 ----
 
@@ -157,6 +178,15 @@ does (``make scan-sim``).
 Two copies on the ring
 ----------------------
 
+Place each copy with its south edge against its own tiler and the fabric
+hub's port: the south pins follow those neighbours' port order, so their
+buses run straight across the abutment without crossing. Both copies are
+placed unmirrored, since a mirrored copy would reverse that order. The
+north edge then faces the clock and reset distribution and the ring. The
+ring wires between the copies run from the first copy's ``ring_out_`` pins
+to the second copy's ``ring_in_`` pins, both at the east end of a north
+edge, so leave a channel along the north edges for them.
+
 Both copies are the same GDS, with no strap. A ring master addresses them by
 hop count alone. Connect ``ring_out_valid`` and ``ring_out_data`` of the first
 copy to ``ring_in_valid`` and ``ring_in_data`` of the second. The first copy
@@ -169,11 +199,25 @@ Clocks
 
 ``clk`` enters at the middle of the north edge, where the block's clock root
 stands. Deliver it there balanced against the block's insertion, which the
-timing models give. In run r07 the clock stage reached the latest flop at
-339.9 ps at SS, 283.1 at TT and 254.8 at FF, with a skew of 61.9 to 74.2 ps
-over flops and SRAM clock pins, and the SRAM pins 10.8 ps (SS) to 26.3 ps
-(FF) ahead of the registers' mean, all with placement parasitics. The
-sign-off figures of the routed block replace them. ``ring_clk`` runs at
+timing models give as their clock tree path arcs, without derates. The
+block's own figures of run r10, routed and extracted:
+
+.. table:: ``clk`` insertion in run r10
+
+   ==============================================  ========  ========  ========
+   Figure                                          SS        TT        FF
+   ==============================================  ========  ========  ========
+   Earliest to latest sink, timing model (ps)      236-295   190-250   160-229
+   Latest sink, with the SDC's derates (ps)        323.2     271.2     246.6
+   Skew over flops and SRAM pins (ps)              50.0      60.9      70.9
+   Mean arrival at the port registers (ps)         274.8     223.5     197.3
+   ==============================================  ========  ========  ========
+
+The port budgets count from the mean arrival at the port registers, so
+balance your launching and capturing registers to that figure. The skew
+over the 701 port registers on ``clk`` is 15.1 ps at SS (sign-off). The
+first two rows are ``make views`` and ``make measure``; the last two are
+sign-off's. ``ring_clk`` runs at
 100 MHz and is asynchronous to ``clk``, so you need no phase relation between
 the two.
 
@@ -183,10 +227,16 @@ Macro models
 The SRAM macros have typical Liberty views only. The block derates their
 arcs by a further 10% each way at every corner, and their power is the
 estimate above. The block's SRAM path timing at SS and FF, its power and its
-drop rest on those views and are estimates.
+drop rest on those views and are estimates, and sign-off says so in its
+notes.
 
 Open items
 ----------
 
-The block is not signed off. The misses of its last sign-off run, and the
-reason for each, are listed in ``signoff/pending`` and the README.
+The block is not signed off. Its last whole sign-off run (r10) passes every
+check but mutants: the testbench's error injection catches 24 of 30 mutants
+on the default draw against a bar of 26. The survivors, each traced in the
+RTL to logic that no legal port sequence exercises, are listed with their
+reasons in ``signoff/pending`` and the README. This is a miss of the
+block's verification, not of its timing or layout: the views and figures
+above come from a database that passes every other check.

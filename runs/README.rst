@@ -112,3 +112,14 @@ r03, which gives it at FF.
      - 0 after 5 passes; ECO 0 after 4
      - 12,602; 14,352 hold buffers, 8.31% of cell area
      - `r09_closure.rst <r09_closure.rst>`_
+   * - r10
+     - 3bb4a9d
+     - ECO stage and final stage on the r09 routed database, whole sign-off
+       run (recorded): SIGNOFF OPEN, only mutants open
+     - +4.2 at SS (sign-off)
+     - 0.0
+     - +5.5 at FF (sign-off)
+     - 0 (r09 global routing)
+     - ECO 0 after 4 passes
+     - 12,605; 14,353 hold buffers, 8.30% of cell area
+     - `r10_eco.rst <r10_eco.rst>`_

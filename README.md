@@ -9,17 +9,16 @@ descriptor for each block. A register ring on its own clock programs it. The
 block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 1.0 GHz, with 18 SRAM macros.
 
-![Routed pbc_top](runs/pictures/pbc_top_routed_r09.png)
+![Routed pbc_top](runs/pictures/pbc_top_routed_r10.png)
 
-The design is **not signed off**. Run r09 rebuilt the chain from the
-floorplan on the committed flow, with the power grid's M7 straps within the
-kit's width rule and a clock-stage fix, through the ECO stage and the final
-stage, and `signoff run` judged whole the database that `make signoff`
-builds. Hold, drop, clock, parasitics and the project's own scripts pass.
-Setup misses by 8.2 ps at SS on one of 31,364 endpoints and two pins
-exceed the 320 ps slew limit at SS, both left by the ECO stage, whose
-repair timed the nets it changed with wire-load models instead of their
-extracted wire. Each miss is a row in `signoff/pending`. The RTL is frozen
+The design is **not signed off**: the last whole `signoff run` (run r10,
+commit 3bb4a9d) ends SIGNOFF OPEN, with every check passed but mutants,
+which catches 24 of 30 on the default draw against a bar of 26 and stands
+as a listed miss in `signoff/pending`, the list's only row. Timing, slew,
+clock, drop, drc, lvs and the project's own scripts pass on the database
+that `make signoff` builds. Run r10 reran the ECO stage and the final stage
+on the r09 routed database; a release run of `make signoff` from a clean
+checkout has started but not finished (see Open items). The RTL is frozen
 (see below).
 
 ## Targets and results
@@ -31,40 +30,37 @@ parasitics extracted from the routed database; clock figures are from
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | **missed** by 8.2 ps at SS on 1 of 31,364 endpoints (`u_dedupe.stage3_tag[7]` to `u_vtx_ingest.second_slot[5]`), TNS -8.2 ps (sign-off, func) | r09 |
-| Clocked setup and hold | closed at SS and FF | hold met at every corner; setup met but for the endpoint above | r09 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.2 ps at SS (`u_dedupe.stage3_tag[7]` to `u_dedupe.forward_entry[8]`), +135.5 at TT, +194.4 at FF (sign-off, func) | r10 |
+| Clocked setup and hold | closed at SS and FF | met at every corner in func and shift; hold +11.6 / +8.6 / +5.5 ps at SS / TT / FF (sign-off) | r10 |
 | Ring clock | 100 MHz, asynchronous | met (sign-off) | r06 |
-| Scan shift | 200 MHz | setup and hold met in shift at every corner (sign-off) | r09 |
+| Scan shift | 200 MHz | setup and hold met in shift at every corner (sign-off) | r10 |
 | Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r06 |
-| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.7 at FF (`make measure`, extracted) | r09 |
-| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted) | r09 |
+| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.6 at FF (`make measure`, extracted) | r10 |
+| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted); clock slew 39.6 ps against 60 (sign-off) | r10 |
 | SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r09 clock stage (placement parasitics) 12.0 ps at SS, 19.2 at TT, 24.7 at FF | r09 |
-| Hold buffers | under 10% of cell area | 8.31% (14,352 cells) on the final database | r09 |
-| SLVT share | at most 32% of cells | 6.78% (6,397 of 94,299) on the final database | r09 |
+| Hold buffers | under 10% of cell area | 8.30% (14,353 cells) on the final database | r10 |
+| SLVT share | at most 32% of cells | 6.78% (6,394 of 94,301) on the final database | r10 |
 | Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
-| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass | r09 |
-| Static IR drop | within 3% per rail | 1.62% on VDD, 1.32% on VSS (sign-off) | r09 |
-| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r09 final netlist | r09 |
-| Reset | no control output unknown after reset | `make xprop-sim` passes on the r09 final netlist | r09 |
+| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass | r10 |
+| Static IR drop | within 3% per rail | 1.62% on VDD, 1.32% on VSS (sign-off) | r10 |
+| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r10 final netlist | r10 |
+| Reset | no control output unknown after reset | `make xprop-sim` passes on the r10 final netlist | r10 |
 | Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b |
 | Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b |
 | Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open, see below), 19 of 20 | sign-off function run on 76b267b |
+| Mutants | 85% of 30, 70% of 20 in control | **missed**: 24 of 30 (open, see below); 19 of 20 in control | r10 sign-off run |
 
-The whole `signoff run` of r09 (33 minutes at 8 cores, with `--record`),
+The whole `signoff run` of r10 (35 minutes at 8 cores, with `--record`),
 on the database that `make signoff` builds, passes lock, size, structure,
 bench, design, placement, coverage, grid, crossings, equiv, lvs,
-parasitics, corners, power, macros, ir, gatesim, constrained, exceptions,
-clocks, sdc, rtl, routing and goals, and drc on every judged rule. Hold is
-+5.0 ps at FF, the drop 1.62% on VDD and 1.32% on VSS, clock slew 39.6 ps,
-sign-off's clock skew 53.2 ps and mean clk arrival 274.8 ps at SS. It
-fails setup (-8.2 ps at SS on one endpoint) and slew (two pins over 320 ps
-at SS), and mutants stays open. Its drc and slack checks also failed on the
-two pending rows (the M7 width and FF hold) that no longer had anything to
-fail; those rows are removed and the setup and slew rows added since, so
-the pending list now matches the run but has not been judged by a run of
-its own. The run wrote its figures to `runs/signoff.csv`.
+parasitics, electrical, corners, slack, power, gatesim, rtl, ir, macros,
+exceptions, constrained, clocks, sdc, routing, drc and goals (27 checks),
+and leaves mutants open under its pending row: SIGNOFF OPEN. Setup is
++4.2 ps at SS, hold +5.5 ps at FF, the worst slew 255.8 ps at SS, the
+drop 1.62% on VDD and 1.32% on VSS, clock slew 39.6 ps, sign-off's clock
+skew 53.2 ps and the mean clk arrival at the port registers 274.8 ps at SS.
+The run wrote its figures to `runs/signoff.csv`.
 
 ## RTL freeze
 
@@ -85,27 +81,29 @@ or a failing test.
 
 ## Open items
 
-- Setup and slew after the ECO stage (r09): -8.2 ps at SS on
-  `u_dedupe.stage3_tag[7]` to `u_vtx_ingest.second_slot[5]`, and two pins
-  over 320 ps at SS (332 ps worst). The ECO stage reads its parasitics from
-  SPEF, and a net whose driver it changes then loses them and is timed with
-  wire-load models (`EST-0027`), so it took the setup endpoint as fixed by a
-  Vt swap and the slew pins as fixed by sizing. `flow/pbc_top/eco.tcl` needs
-  estimated parasitics for the changed nets and a setup margin, and another
-  ECO run of about 75 minutes.
-- The hand-off views (`make views`) were built and checked only on the r06
-  database. Their timing models carry no derates, which hides the FF hold
-  miss at the vertex inputs (+27.0 ps in the model against -3.1 ps at
-  sign-off in r06); the integration notes say so. No release run has been
-  made.
+- Release: `make signoff` from a clean checkout of commit 3bb4a9d into an
+  empty build folder reproduced r09's synthesis, floorplan, placement and
+  clock-stage databases bit for bit (the same SHA-1). Its detailed routing
+  was ended by the out-of-memory killer while the r10 sign-off run ran
+  beside it, and was started again; the release run has not finished, and
+  `signoff run --release` has not been run. Release 1.0 waits for it.
+- The ECO stage repairs setup with a margin of 10 ps over the placement
+  estimate of the nets it changes. In r10 the estimate was 9.6 ps kinder
+  than the routed wire, so the margin held by 0.4 ps only.
+- The hand-off views' timing models carry no derates, which makes hold at
+  the vertex inputs look kinder in the models than at sign-off; the
+  integration notes say so.
 - Mutants: the default draw catches 24 of 30 against a bar of 26, and stands
   in `signoff/pending`. The six survivors were each worked through from the
-  ports, and no legal port sequence reaches them: four are logic that the
-  block's own invariants never exercise (the quantizer clamp and the sign of
-  the base difference, because every stored value lies inside its block's
-  range, and bit 7 of the packer's index word count, because a block has at
-  most 128 index words), and two are timing terms that a reset of legal
-  length hides. Draws with `--seed 1` and `--seed 2` catch 27 and 28 of 30.
+  RTL, and the row in `signoff/pending` gives the reason for each: the sign
+  of the quantizer's base difference and its upper clamp (every stored
+  value lies inside its own block's range), bit 7 of the packer's index
+  word count (a block has at most 128 index words), the dedupe table write
+  queued during reset (into a way the reset left not valid), the reset of
+  one synchronizer stage (a reset-timing term that a reset of legal length
+  hides) and the read enable of the second index register file held on
+  (the packer masks the read data with the delayed read enable). Draws with
+  `--seed 1` and `--seed 2` catch 27 and 28 of 30.
 - Size: synthesis gives 77,136 cells against the planned 50,000. The area is
   nearer the plan (10,919 um2 of cells against about 7,900), because the
   count is of small mapped cells. The excess is mainly in the step unit, the
@@ -115,8 +113,11 @@ or a failing test.
 - `vtx_ready` is a register computed from the next state, with no skid buffer
   behind it: it falls in the cycle after any beat that may close a block, so
   no beat needs to be held.
-- `make measure` and `make test-measure` on the r09 final database pass
-  (11 targets met).
+- `make measure` and `make test-measure` on the r10 final database pass
+  (11 targets met), and so do `make views` and `make test-views`: the
+  abstract, the three timing models (each port within its window at every
+  corner, insertion falling from SS to FF) and both netlists check against
+  the database.
 
 ## Using the repository
 
