@@ -123,3 +123,14 @@ r03, which gives it at FF.
      - ECO 0 after 4 passes
      - 12,605; 14,353 hold buffers, 8.30% of cell area
      - `r10_eco.rst <r10_eco.rst>`_
+   * - r11
+     - 3bb4a9d
+     - ``make signoff`` from a clean checkout: every stage to the final
+       database, the same DEF and netlist as r10; sign-off step not finished
+     - as r10
+     - as r10
+     - as r10
+     - 0
+     - 0 after 5 passes; ECO 0 after 4
+     - 12,605
+     - `r11_release.rst <r11_release.rst>`_

@@ -18,7 +18,8 @@ as a listed miss in `signoff/pending`, the list's only row. Timing, slew,
 clock, drop, drc, lvs and the project's own scripts pass on the database
 that `make signoff` builds. Run r10 reran the ECO stage and the final stage
 on the r09 routed database; a release run of `make signoff` from a clean
-checkout has started but not finished (see Open items). The RTL is frozen
+checkout (run r11) rebuilt the same final database but has not finished
+(see Open items). The RTL is frozen
 (see below).
 
 ## Targets and results
@@ -82,11 +83,10 @@ or a failing test.
 ## Open items
 
 - Release: `make signoff` from a clean checkout of commit 3bb4a9d into an
-  empty build folder reproduced r09's synthesis, floorplan, placement and
-  clock-stage databases bit for bit (the same SHA-1). Its detailed routing
-  was ended by the out-of-memory killer while the r10 sign-off run ran
-  beside it, and was started again; the release run has not finished, and
-  `signoff run --release` has not been run. Release 1.0 waits for it.
+  empty build folder (run r11) built a final database whose DEF and netlist
+  are byte for byte those of r10, and whose parasitics equal r10's but for
+  the date. Its sign-off step, own checks and views, and
+  `signoff run --release`, have not run yet, so release 1.0 is not made.
 - The ECO stage repairs setup with a margin of 10 ps over the placement
   estimate of the nets it changes. In r10 the estimate was 9.6 ps kinder
   than the routed wire, so the margin held by 0.4 ps only.
