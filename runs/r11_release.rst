@@ -3,7 +3,7 @@ r11: make signoff from a clean checkout (release run, not finished)
 
 ``make signoff`` from a fresh clone of commit 3bb4a9d, in a folder of its
 own, into an empty build folder, at 8 threads: the run that release 1.0
-needs. This record gives the run as far as it went in this session. It
+needs. This record gives the run as far as it went before its runs stopped. It
 was not finished: its sign-off step, the own checks, ``make views`` and
 ``signoff run --release`` remain. The commits after 3bb4a9d change the
 views check and the records only, none of a stage's inputs (the stamps'
@@ -76,7 +76,7 @@ So the database of this clean build has the same DEF, netlist and
 extracted parasitics as the r10 database, which the whole r10 sign-off run
 judged (SIGNOFF OPEN, only mutants open). Its ``6_final.odb`` differs from
 r10's only in the stored order noted above, with the same size. The
-sign-off step of ``make signoff`` had started on it when this session's
+sign-off step of ``make signoff`` had started on it when the
 runs ended.
 
 Open
