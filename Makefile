@@ -279,7 +279,7 @@ VIEWS_TIMING_DIR ?= build/signoff/pbc_top/timing
 VIEWS_CORNERS ?= SS TT FF
 VIEWS_OPENROAD = openroad -no_init -threads 4 -exit
 VIEWS_PYTHON = FLOW_HOME=$(FLOW_HOME) openroad -python -no_init -threads 4
-VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_OUT)/pbc_top_$(corner).lib)
+VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_OUT)/pbc_top_$(corner).lib,$(VIEWS_OUT)/pbc_top_arrivals_$(corner).tsv)
 
 .PHONY: views views-build views-check test-views
 views: views-build
@@ -304,6 +304,7 @@ views-build:
 	for corner in $(VIEWS_CORNERS); do \
 		VIEWS_CORNER=$$corner VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_OUT)/pbc_top_$$corner.spef \
 		VIEWS_SDC=$(VIEWS_OUT)/work/func_models.sdc VIEWS_LIB=$(VIEWS_OUT)/pbc_top_$$corner.lib \
+		VIEWS_ARRIVALS=$(VIEWS_OUT)/pbc_top_arrivals_$$corner.tsv \
 		$(VIEWS_OPENROAD) scripts/views/timing_model.tcl || exit 1; \
 	done
 
@@ -322,7 +323,7 @@ views-check:
 
 # Show that each views check fails on a broken view: an abstract with two south pins swapped, an SS model
 # without vtx_valid, an SS model with a slow clock-to-output arc on vtx_ready, the SS model given as the FF
-# model, and a netlist without a macro
+# model, the block's arrivals without the earliest one of vtx_ready, and a netlist without a macro
 test-views:
 	@test -f $(VIEWS_OUT)/pbc_top.lef || { echo "test-views: no views in $(VIEWS_OUT), run make views first"; exit 1; }
 	mkdir -p $(VIEWS_OUT)/tests
@@ -334,16 +335,22 @@ test-views:
 	python3 tests/cases/break_model.py --mode drop-port --port vtx_valid $(VIEWS_OUT)/pbc_top_SS.lib \
 		$(VIEWS_OUT)/tests/dropped_port.lib
 	! $(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/tests/work \
-		SS=$(VIEWS_OUT)/tests/dropped_port.lib > $(VIEWS_OUT)/tests/dropped_port.log
+		SS=$(VIEWS_OUT)/tests/dropped_port.lib,$(VIEWS_OUT)/pbc_top_arrivals_SS.tsv > $(VIEWS_OUT)/tests/dropped_port.log
 	grep -q "FAIL: SS: port vtx_valid of the database is missing from the model" $(VIEWS_OUT)/tests/dropped_port.log
 	python3 tests/cases/break_model.py --mode slow-arc --port vtx_ready $(VIEWS_OUT)/pbc_top_SS.lib \
 		$(VIEWS_OUT)/tests/slow_arc.lib
 	! $(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/tests/work \
-		SS=$(VIEWS_OUT)/tests/slow_arc.lib > $(VIEWS_OUT)/tests/slow_arc.log
+		SS=$(VIEWS_OUT)/tests/slow_arc.lib,$(VIEWS_OUT)/pbc_top_arrivals_SS.tsv > $(VIEWS_OUT)/tests/slow_arc.log
 	grep -q "FAIL: SS: vtx_ready setup against clk: .* outside its window" $(VIEWS_OUT)/tests/slow_arc.log
 	! $(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/tests/work \
-		SS=$(VIEWS_OUT)/pbc_top_SS.lib FF=$(VIEWS_OUT)/pbc_top_SS.lib > $(VIEWS_OUT)/tests/slow_as_fast.log
+		SS=$(VIEWS_OUT)/pbc_top_SS.lib,$(VIEWS_OUT)/pbc_top_arrivals_SS.tsv \
+		FF=$(VIEWS_OUT)/pbc_top_SS.lib,$(VIEWS_OUT)/pbc_top_arrivals_SS.tsv > $(VIEWS_OUT)/tests/slow_as_fast.log
 	grep -q "FAIL: FF: clk insertion .* ps is not below the SS model's" $(VIEWS_OUT)/tests/slow_as_fast.log
+	grep -v -P '^arrival\tmin\tvtx_ready\t' $(VIEWS_OUT)/pbc_top_arrivals_SS.tsv > $(VIEWS_OUT)/tests/dropped_arrival.tsv
+	! $(VIEWS_PYTHON) scripts/views/check_liberty.py $(VIEWS_ODB) signoff/pbc_top.toml $(VIEWS_OUT)/tests/work \
+		SS=$(VIEWS_OUT)/pbc_top_SS.lib,$(VIEWS_OUT)/tests/dropped_arrival.tsv > $(VIEWS_OUT)/tests/dropped_arrival.log
+	grep -q "FAIL: SS: the block's min arrival of vtx_ready against clk is missing from the arrivals" \
+		$(VIEWS_OUT)/tests/dropped_arrival.log
 	python3 tests/cases/drop_macro.py $(VIEWS_OUT)/pbc_top.v $(VIEWS_OUT)/tests/dropped_macro.v
 	! $(VIEWS_PYTHON) scripts/views/check_netlist.py $(VIEWS_ODB) $(VIEWS_OUT)/tests/dropped_macro.v \
 		> $(VIEWS_OUT)/tests/dropped_macro.log

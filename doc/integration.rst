@@ -16,34 +16,68 @@ and checks each against the database before you receive it.
 
 .. table:: Hand-off views
 
-   ===================================  ==================================================================
-   File                                 Content
-   ===================================  ==================================================================
-   ``pbc_top.gds``                      The complete layout of the block, as sign-off reads it
-   ``pbc_top.lef``                      Abstract: outline, every signal pin on its side and layer, the
-                                        M9 supply pins, and obstructions over the used layers
-   ``pbc_top_SS.lib``, ``_TT``, ``_FF`` Timing models, one corner each, with setup, hold and
-                                        clock-to-output of every port against ``clk`` and ``ring_clk``
-   ``pbc_top.v``, ``pbc_top_pg.v``      Logical netlist, and the netlist with supply pins for your LVS
-   ``pbc_top_SS.spef``, ``_TT``, ``_FF`` Extracted parasitics of the sign-off run, for flat timing
-   ``sdc/``                             The block's constraints, ``func`` and ``shift``
-   ``pbc_top_pins.csv``                 Name, direction, side, layer and position of every pin, in the
-                                        order of the neighbours' ports along each edge
-   ``signoff/``                         The sign-off reports of the run the views come from, with its
-                                        verdict line and figures
-   ===================================  ==================================================================
+   ========================================  ==================================================================
+   File                                      Content
+   ========================================  ==================================================================
+   ``pbc_top.gds``                           The complete layout of the block, as sign-off reads it
+   ``pbc_top.lef``                           Abstract: outline, every signal pin on its side and layer, the
+                                             M9 supply pins, and obstructions over the used layers
+   ``pbc_top_SS.lib``, ``_TT``, ``_FF``      Timing models, one corner each, with setup, hold and
+                                             clock-to-output of every port against ``clk`` and ``ring_clk``
+   ``pbc_top.v``, ``pbc_top_pg.v``           Logical netlist, and the netlist with supply pins for your LVS
+   ``pbc_top_SS.spef``, ``_TT``, ``_FF``     Extracted parasitics of the sign-off run, for flat timing
+   ``pbc_top_arrivals_SS.tsv``, ...          The block's earliest (``min``) and latest (``max``) arrival at
+                                             each output against its clock, with the constraints' derates,
+                                             one file a corner
+   ``sdc/``                                  The block's constraints, ``func`` and ``shift``
+   ``pbc_top_pins.csv``                      Name, direction, side, layer and position of every pin, in the
+                                             order of the neighbours' ports along each edge
+   ``signoff/``                              The sign-off reports of the run the views come from, with its
+                                             verdict line and figures
+   ========================================  ==================================================================
 
 Each model is written in a session of its own corner, so the fast model
 carries the fast clock-to-output, and the model check holds each clock's
 latest insertion to fall from SS to TT to FF. The models carry no derates:
-``write_timing_model`` sets the constraints' derates aside. In run r10 the
+``write_timing_model`` sets the constraints' derates aside. In run r11 the
 FF model gives at worst +28.8 ps of hold on the vertex inputs
 (``vtx_data[60]``), where the block's own sign-off gives +10.2 ps
 (``vtx_data[36]``). Apply your own derate or margin at the ports when you
 time the GPU top with the models, or time it flat with the netlist and
-SPEF. The models also give clock-to-output as one late value, which in run
-r06 was optimistic for hold at your registers by up to 80 ps at SS
-(``vtx_ready``); that figure was not measured again on r10.
+SPEF.
+
+The models give each output one clock-to-output arc, taken from the
+block's latest path, and a top times the hold of its registers with that
+same arc. The valid and ready outputs (``vtx_ready``, ``axi_awvalid``,
+``axi_wvalid``, ``axi_bready``, ``desc_valid`` and ``ring_out_valid``) are
+each a port register gated by its domain's synchronized reset, so each has
+two paths, from the register and from the reset synchronizer through its
+wide fanout, and their arrivals lie far apart. ``make views`` sets each
+model's arc beside the block's own arrivals, with derates, and in run r11
+found:
+
+.. table:: Model clock-to-output against the block's arrivals in run r11 (ps)
+
+   ===================  ======  ======  ======  ======  ======  ======
+   Outputs              Model later than the    Model earlier than
+                        earliest arrival        the latest arrival
+   -------------------  ----------------------  ----------------------
+   \                    SS      TT      FF      SS      TT      FF
+   ===================  ======  ======  ======  ======  ======  ======
+   ``axi_``, ``desc_``  240.9   193.9   168.5   9.0     9.1     9.6
+   ``vtx_``             110.9   69.2    44.2    16.9    13.3    11.4
+   ``ring_``            83.1    58.1    43.6    5.3     4.1     3.8
+   ``scan_``            61.7    46.9    39.3    14.1    11.4    10.1
+   ===================  ======  ======  ======  ======  ======  ======
+
+The first three columns are what the models hide from the hold of your
+capturing registers, worst at ``axi_wvalid`` and ``vtx_ready``; the last
+three what they hide from setup, since the models carry no derates.
+
+So time the hold of your registers that capture the block's outputs with
+the ``min`` arrivals of ``pbc_top_arrivals_FF.tsv`` (for example as
+``set_min_delay`` budgets, or by timing flat), never with the models alone,
+and allow the last three columns in the setup of your capturing registers.
 
 Pins
 ----

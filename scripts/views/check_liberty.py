@@ -181,7 +181,51 @@ def run_model(corner, model, work, wrapper, clocks, insertion, windows):
     return result
 
 
-def check_corner(corner, model, work, wrapper, ports, clocks, windows, held):
+# Read the block's earliest and latest arrival at each output, from the session that wrote the model
+def read_arrivals(corner, path):
+    if not check(os.path.isfile(path), f"{corner}: no arrivals {path}"):
+        return None
+    lines = open(path).read().splitlines()
+    if not check(lines[-1:] == ["done"], f"{corner}: {path} does not end in done"):
+        return None
+    arrivals = {}
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] != "arrival" or fields[1] not in ("min", "max"):
+            stop(f"{corner}: cannot read the line '{line}' of {path}")
+        try:
+            arrivals[(fields[2], fields[3], fields[1])] = float(fields[4])
+        except ValueError:
+            stop(f"{corner}: cannot read the line '{line}' of {path}")
+    return arrivals
+
+
+# The model gives each output one clock-to-output arc, from the block's latest path without derates, and a top
+# times its hold with that arc too. Set it against the block's own earliest and latest arrival, with derates:
+# the first difference is how much later the model shows an output than its earliest change (the top's hold),
+# the second how much earlier than its latest (the top's setup).
+def compare_outputs(corner, result, arrivals, windows, held):
+    worst = {}
+    for name, (direction, unit, window, load, group) in sorted(windows.items()):
+        if direction != "output" or name in held or name not in result["port"]:
+            continue
+        for kind, clock, arrival, required, slack in result["timing"].get(name, []):
+            delay = "min" if kind == "hold" else "max"
+            block = arrivals.get((name, clock, delay))
+            if not check(block is not None, f"{corner}: the block's {delay} arrival of {name} against {clock} is "
+                         f"missing from the arrivals"):
+                continue
+            gap = arrival - block if delay == "min" else block - arrival
+            key = (group, delay)
+            if key not in worst or gap > worst[key][0]:
+                worst[key] = (gap, name, clock, arrival, block)
+    for (group, delay), (gap, name, clock, arrival, block) in sorted(worst.items()):
+        what = "after the block's earliest arrival (hold)" if delay == "min" else "before the block's latest arrival (setup)"
+        print(f"  {group} outputs: the model's clock-to-output is at most {gap:+.1f} ps {what}: {name} against "
+              f"{clock}, model {arrival:.1f} ps, block {block:.1f} ps")
+
+
+def check_corner(corner, model, arrivals_path, work, wrapper, ports, clocks, windows, held):
     print(f"Check: {corner} model {model}")
     if not check(os.path.isfile(model), f"{corner}: no model {model}"):
         return
@@ -241,6 +285,9 @@ def check_corner(corner, model, work, wrapper, ports, clocks, windows, held):
                         if direction in ("input", "output") and name not in windows and name not in clocks)
     print(f"  {len(windows) - len(held & set(windows))} ports against their windows, {len(held & set(windows))} held or tied "
           f"constant; without a window in the mode: {' '.join(unbudgeted)}")
+    arrivals = read_arrivals(corner, arrivals_path)
+    if arrivals is not None:
+        compare_outputs(corner, result, arrivals, windows, held)
 
 
 # A model written with several corners loaded can carry the slow corner's delays in the fast view, which hides
@@ -260,11 +307,16 @@ def compare_corners(clocks):
 
 def main():
     if len(sys.argv) < 5:
-        print("usage: openroad -python check_liberty.py BLOCK.odb CONFIG.toml WORK CORNER=MODEL.lib ...")
+        print("usage: openroad -python check_liberty.py BLOCK.odb CONFIG.toml WORK CORNER=MODEL.lib,ARRIVALS.tsv ...")
         sys.stdout.flush()
         os._exit(2)
     odb_path, config_path, work = sys.argv[1:4]
-    models = [argument.split("=", 1) for argument in sys.argv[4:]]
+    models = []
+    for argument in sys.argv[4:]:
+        match = re.fullmatch(r"(\w+)=([^,]+),([^,]+)", argument)
+        if not match:
+            stop(f"cannot read the argument '{argument}', not CORNER=MODEL.lib,ARRIVALS.tsv")
+        models.append(match.groups())
     os.makedirs(work, exist_ok=True)
     ports = read_ports(odb_path)
     parts = read_config(config_path)
@@ -278,8 +330,8 @@ def main():
     check(clocks, f"no clock of mode {mode} is a port of the database")
     wrapper = os.path.join(work, "views_top.v")
     write_wrapper(wrapper, ports)
-    for corner, model in models:
-        check_corner(corner, model, work, wrapper, ports, clocks, windows, held)
+    for corner, model, arrivals in models:
+        check_corner(corner, model, arrivals, work, wrapper, ports, clocks, windows, held)
     compare_corners(clocks)
     finish()
 

@@ -31,6 +31,21 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 report_parasitic_annotation
 
+# Write the block's earliest and latest arrival at each output, with the constraints' derates, before the model.
+# The model gives one clock-to-output arc a port, from the latest path without derates, and a top times its
+# hold with that arc too: the model check compares the two.
+set out [open $::env(VIEWS_ARRIVALS) w]
+foreach delay {min max} {
+  foreach end [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $end endpoint]]
+    set clock [get_name [get_property $end endpoint_clock]]
+    set arrival [sta::time_sta_ui [$end data_arrival_time]]
+    puts $out "arrival\t$delay\t$name\t$clock\t$arrival"
+  }
+}
+puts $out "done"
+close $out
+
 # Write the model. write_timing_model sets the derates aside, so its arcs carry no on-chip variation.
 set lib $::env(VIEWS_LIB)
 write_timing_model -library_name pbc_top_$corner -cell_name pbc_top $lib

@@ -175,9 +175,11 @@ database with a sign-off run's power, an estimate for sizing the grid) and
 `make views` writes the block's hand-off views of the final database into
 `build/views/`: the GDS, an abstract LEF, a Liberty model at SS, TT and FF,
 the logical netlist and the one with supplies, the sign-off SPEF and SDC, the
-pin file, and the sign-off reports with a summary. It then checks the
+pin file, the block's earliest and latest arrival at each output at each
+corner, and the sign-off reports with a summary. It then checks the
 abstract, the models and the netlists against the database, the pin file and
-the port budgets; `make test-views` shows each check failing on a broken
+the port budgets, and sets each model's clock-to-output beside the block's
+own earliest and latest output arrivals; `make test-views` shows each check failing on a broken
 view. `VIEWS_ODB`, `VIEWS_GDS`, `VIEWS_SPEF_DIR`, `VIEWS_REPORT`,
 `VIEWS_TIMING_DIR` and `VIEWS_OUT` name other inputs, which must be the ones
 a sign-off run judged. The models carry no derates, since
