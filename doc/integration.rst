@@ -103,7 +103,7 @@ signals up to M7 and uses M8 and M9 for its grid only. Sign-off's power
 check gives 169.4 mW for the block at the typical corner on its workload,
 140.3 mW of it in the macros, from their Liberty views and the
 specification's estimate for each macro (6 mW for each of the twelve 64x256
-macros, 2 mW for each of the other six), in run r10.
+macros, 2 mW for each of the other six), in run r11.
 
 Static IR drop adds across the levels, so the limit of 3% per rail at the
 typical corner is shared out between them.
@@ -118,7 +118,7 @@ typical corner is shared out between them.
    Total                                               3%       21 mV
    ==================================================  =======  ========
 
-The block's sign-off drop in run r10 is 1.62% on VDD (11.3 mV, at a dedupe
+The block's sign-off drop in run r11 is 1.62% on VDD (11.3 mV, at a dedupe
 SRAM on the west edge) and 1.32% on VSS (9.2 mV), with ideal supplies at the
 66 feed points of each rail: within its 1.8% share. Your share is what the
 feed points may drop below the bumps. The macros' power is an estimate (see
@@ -234,9 +234,9 @@ Clocks
 ``clk`` enters at the middle of the north edge, where the block's clock root
 stands. Deliver it there balanced against the block's insertion, which the
 timing models give as their clock tree path arcs, without derates. The
-block's own figures of run r10, routed and extracted:
+block's own figures of run r11, routed and extracted:
 
-.. table:: ``clk`` insertion in run r10
+.. table:: ``clk`` insertion in run r11
 
    ==============================================  ========  ========  ========
    Figure                                          SS        TT        FF
@@ -267,10 +267,14 @@ notes.
 Open items
 ----------
 
-The block is not signed off. Its last whole sign-off run (r10) passes every
-check but mutants: the testbench's error injection catches 24 of 30 mutants
-on the default draw against a bar of 26. The survivors, each traced in the
+The block is not signed off. Release 1.0 (run r11, ``make signoff`` from a
+clean checkout) fails the release bars on mutants alone, and passes every
+other check: the testbench's error injection catches 24 of 30 mutants on
+the default draw against a bar of 26. The survivors, each traced in the
 RTL to logic that no legal port sequence exercises, are listed with their
 reasons in ``signoff/pending`` and the README. This is a miss of the
 block's verification, not of its timing or layout: the views and figures
 above come from a database that passes every other check.
+
+The models' output arcs are not fit to time the hold of your capturing
+registers (see Deliverables): use the output arrivals or flat timing.

@@ -124,13 +124,14 @@ r03, which gives it at FF.
      - 12,605; 14,353 hold buffers, 8.30% of cell area
      - `r10_eco.rst <r10_eco.rst>`_
    * - r11
-     - 3bb4a9d
-     - ``make signoff`` from a clean checkout: every stage to the final
-       database, the same DEF and netlist as r10; sign-off step not finished
-     - as r10
-     - as r10
-     - as r10
+     - 3bb4a9d, f986249, 90b60c3
+     - release 1.0: ``make signoff`` from a clean checkout, every stage to
+       the final database (the same DEF and netlist as r10), own checks and
+       views; ``signoff run --release``: SIGNOFF FAIL, only mutants failed
+     - +4.2 at SS (sign-off)
+     - 0.0
+     - +5.5 at FF (sign-off)
      - 0
      - 0 after 5 passes; ECO 0 after 4
-     - 12,605
+     - 12,605; 14,353 hold buffers, 8.30% of cell area
      - `r11_release.rst <r11_release.rst>`_

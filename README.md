@@ -11,16 +11,34 @@ block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 
 ![Routed pbc_top](runs/pictures/pbc_top_routed_r10.png)
 
-The design is **not signed off**: the last whole `signoff run` (run r10,
-commit 3bb4a9d) ends SIGNOFF OPEN, with every check passed but mutants,
-which catches 24 of 30 on the default draw against a bar of 26 and stands
-as a listed miss in `signoff/pending`, the list's only row. Timing, slew,
-clock, drop, drc, lvs and the project's own scripts pass on the database
-that `make signoff` builds. Run r10 reran the ECO stage and the final stage
-on the r09 routed database; a release run of `make signoff` from a clean
-checkout (run r11) rebuilt the same final database but has not finished
-(see Open items). The RTL is frozen
+The design is **not signed off**. Release 1.0 (tag `v1.0`) has its
+figures from its release run (run r11), `make signoff` from a clean checkout into an empty
+build folder, ends `signoff run signoff/pbc_top.toml --release` with
+**SIGNOFF FAIL**, 28 checks passed and mutants failed. Mutants catches 24
+of 30 on the default draw against a bar of 26, and stands as a listed miss
+in `signoff/pending`, the list's only row; `make signoff`'s own sign-off
+step, without the release bars, ends SIGNOFF OPEN on it. Timing, slew,
+clock, drop, drc, lvs, the project's own scripts and the hand-off views'
+checks pass on the database that `make signoff` builds. The RTL is frozen
 (see below).
+
+## Release 1.0
+
+| | |
+|---|---|
+| Commit | the commit tagged `v1.0`. Run r11 built and judged its database at f986249 and wrote its views at 90b60c3; the commits since then change records and notes only, none of a stage's inputs, the sign-off configuration or the views step |
+| Run | r11: `make signoff` from a fresh clone into an empty build folder, at 8 threads; record [runs/r11_release.rst](runs/r11_release.rst) |
+| Verdict, `signoff run --release` | SIGNOFF FAIL pbc_top (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults |
+| Verdict, sign-off step of `make signoff` | SIGNOFF OPEN: 27 passed, open: mutants (lock not compared in that folder; the release run compared it and passed) |
+| Rows in `signoff/pending` | `pbc_top:mutants:all`: 24 of 30 caught against 26; the six survivors, each traced in the RTL to logic that no legal port sequence reaches, are named there with their reasons |
+| Own checks | `scan-sim`, `xprop-sim`, `measure`, `views` and their `test-` targets pass |
+| Views | `make views` at 90b60c3 on the r11 database: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin file, output arrivals and the sign-off reports, all checks passing |
+
+The build ran from commit 3bb4a9d to the final database; its runs stopped
+once there, and `make signoff` went on in the same folder at f986249 and
+built nothing again, since no stage's inputs had changed. The views ran
+again at 90b60c3, whose only change is the views step. The final DEF and
+netlist are byte for byte those of run r10.
 
 ## Targets and results
 
@@ -31,37 +49,38 @@ parasitics extracted from the routed database; clock figures are from
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.2 ps at SS (`u_dedupe.stage3_tag[7]` to `u_dedupe.forward_entry[8]`), +135.5 at TT, +194.4 at FF (sign-off, func) | r10 |
-| Clocked setup and hold | closed at SS and FF | met at every corner in func and shift; hold +11.6 / +8.6 / +5.5 ps at SS / TT / FF (sign-off) | r10 |
-| Ring clock | 100 MHz, asynchronous | met (sign-off) | r06 |
-| Scan shift | 200 MHz | setup and hold met in shift at every corner (sign-off) | r10 |
-| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r06 |
-| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.6 at FF (`make measure`, extracted) | r10 |
-| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted); clock slew 39.6 ps against 60 (sign-off) | r10 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.2 ps at SS (`u_dedupe.stage3_tag[7]` to `u_dedupe.forward_entry[8]`), +135.5 at TT, +194.4 at FF (sign-off, func) | r11 |
+| Clocked setup and hold | closed at SS and FF | met at every corner in func and shift; hold +11.6 / +8.6 / +5.5 ps at SS / TT / FF (sign-off) | r11 |
+| Ring clock | 100 MHz, asynchronous | met (sign-off) | r11 |
+| Scan shift | 200 MHz | setup and hold met in shift at every corner (sign-off) | r11 |
+| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r11 |
+| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.6 at FF (`make measure`, extracted) | r11 |
+| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted); clock slew 39.6 ps against 60 (sign-off) | r11 |
 | SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r09 clock stage (placement parasitics) 12.0 ps at SS, 19.2 at TT, 24.7 at FF | r09 |
-| Hold buffers | under 10% of cell area | 8.30% (14,353 cells) on the final database | r10 |
-| SLVT share | at most 32% of cells | 6.78% (6,394 of 94,301) on the final database | r10 |
+| Hold buffers | under 10% of cell area | 8.30% (14,353 cells) on the final database | r11 |
+| SLVT share | at most 32% of cells | 6.78% (6,394 of 94,301) on the final database | r11 |
 | Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
-| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass | r10 |
-| Static IR drop | within 3% per rail | 1.62% on VDD, 1.32% on VSS (sign-off) | r10 |
-| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r10 final netlist | r10 |
-| Reset | no control output unknown after reset | `make xprop-sim` passes on the r10 final netlist | r10 |
+| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass | r11 |
+| Static IR drop | within 3% per rail | 1.62% on VDD, 1.32% on VSS (sign-off) | r11 |
+| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r11 final netlist | r11 |
+| Reset | no control output unknown after reset | `make xprop-sim` passes on the r11 final netlist | r11 |
 | Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b |
 | Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b |
 | Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b |
-| Mutants | 85% of 30, 70% of 20 in control | **missed**: 24 of 30 (open, see below); 19 of 20 in control | r10 sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control | **missed**: 24 of 30 (open, see below); 19 of 20 in control | r11 release run |
 
-The whole `signoff run` of r10 (35 minutes at 8 cores, with `--record`),
-on the database that `make signoff` builds, passes lock, size, structure,
-bench, design, placement, coverage, grid, crossings, equiv, lvs,
-parasitics, electrical, corners, slack, power, gatesim, rtl, ir, macros,
-exceptions, constrained, clocks, sdc, routing, drc and goals (27 checks),
-and leaves mutants open under its pending row: SIGNOFF OPEN. Setup is
-+4.2 ps at SS, hold +5.5 ps at FF, the worst slew 255.8 ps at SS, the
+The release run's `signoff run --release` (35 minutes at 8 cores, run
+r11), on the database that `make signoff` built from an empty folder,
+passes lock, size, structure, bench, design, placement, coverage, grid,
+crossings, equiv, lvs, parasitics, electrical, corners, slack, power,
+gatesim, rtl, ir, macros, exceptions, constrained, clocks, sdc, routing,
+drc, goals and record (28 checks), and fails mutants: SIGNOFF FAIL. Setup
+is +4.2 ps at SS, hold +5.5 ps at FF, the worst slew 255.8 ps at SS, the
 drop 1.62% on VDD and 1.32% on VSS, clock slew 39.6 ps, sign-off's clock
-skew 53.2 ps and the mean clk arrival at the port registers 274.8 ps at SS.
-The run wrote its figures to `runs/signoff.csv`.
+skew 53.2 ps and the mean clk arrival at the port registers 274.8 ps at
+SS. These equal run r10's, whose whole run wrote `runs/signoff.csv`, and
+the record check found all 18 recorded figures unchanged.
 
 ## RTL freeze
 
@@ -82,19 +101,9 @@ or a failing test.
 
 ## Open items
 
-- Release: `make signoff` from a clean checkout of commit 3bb4a9d into an
-  empty build folder (run r11) built a final database whose DEF and netlist
-  are byte for byte those of r10, and whose parasitics equal r10's but for
-  the date. Its sign-off step, own checks and views, and
-  `signoff run --release`, have not run yet, so release 1.0 is not made.
-- The ECO stage repairs setup with a margin of 10 ps over the placement
-  estimate of the nets it changes. In r10 the estimate was 9.6 ps kinder
-  than the routed wire, so the margin held by 0.4 ps only.
-- The hand-off views' timing models carry no derates, which makes hold at
-  the vertex inputs look kinder in the models than at sign-off; the
-  integration notes say so.
 - Mutants: the default draw catches 24 of 30 against a bar of 26, and stands
-  in `signoff/pending`. The six survivors were each worked through from the
+  in `signoff/pending`; under the release bars it fails, so release 1.0 is
+  not signed off. The six survivors were each worked through from the
   RTL, and the row in `signoff/pending` gives the reason for each: the sign
   of the quantizer's base difference and its upper clamp (every stored
   value lies inside its own block's range), bit 7 of the packer's index
@@ -104,6 +113,20 @@ or a failing test.
   hides) and the read enable of the second index register file held on
   (the packer masks the read data with the delayed read enable). Draws with
   `--seed 1` and `--seed 2` catch 27 and 28 of 30.
+- The ECO stage repairs setup with a margin of 10 ps over the placement
+  estimate of the nets it changes. In r10, and again in r11, the estimate
+  was 9.6 ps kinder than the routed wire, so the margin held by 0.4 ps
+  only.
+- Detailed routing takes 97 to 105 minutes at 8 threads, and the ECO
+  stage's routing two whole-die passes of about 30 minutes each for about
+  100 changed nets; a clean `make signoff` took about 6 hours in r11.
+- The hand-off views' timing models carry no derates and one
+  clock-to-output arc a port, from the latest path. In r11 they show hold
+  at the vertex inputs kinder than sign-off (+28.8 against +10.2 ps at FF)
+  and the outputs up to 240.9 ps later than their earliest change at SS
+  (168.5 ps at FF, `axi_wvalid`). The views add each output's earliest and
+  latest arrival, and the integration notes tell the top to time its hold
+  from them.
 - Size: synthesis gives 77,136 cells against the planned 50,000. The area is
   nearer the plan (10,919 um2 of cells against about 7,900), because the
   count is of small mapped cells. The excess is mainly in the step unit, the
@@ -113,11 +136,6 @@ or a failing test.
 - `vtx_ready` is a register computed from the next state, with no skid buffer
   behind it: it falls in the cycle after any beat that may close a block, so
   no beat needs to be held.
-- `make measure` and `make test-measure` on the r10 final database pass
-  (11 targets met), and so do `make views` and `make test-views`: the
-  abstract, the three timing models (each port within its window at every
-  corner, insertion falling from SS to FF) and both netlists check against
-  the database.
 
 ## Using the repository
 
