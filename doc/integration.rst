@@ -251,9 +251,15 @@ The port budgets count from the mean arrival at the port registers, so
 balance your launching and capturing registers to that figure. The skew
 over the 701 port registers on ``clk`` is 15.1 ps at SS (sign-off). The
 first two rows are ``make views`` and ``make measure``; the last two are
-sign-off's. ``ring_clk`` runs at
-100 MHz and is asynchronous to ``clk``, so you need no phase relation between
-the two.
+sign-off's. ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``, so
+you need no phase relation between the two.
+
+Inside the block, setup closes with +4.2 ps at SS and hold with +11.6,
++8.6 and +5.5 ps at SS, TT and FF (sign-off, run r11), timed with the
+clock port driven by BUFx2_ASAP7_75t_L and the SDC's derates. Those
+margins are small: if you time the two copies flat in the GPU top, with
+your own clock transition at ``clk``, check the block's internal paths
+there too, and not only its ports.
 
 Macro models
 ------------
