@@ -13,6 +13,7 @@
     "rtl/pbc_clock_gate.sv",
     "rtl/pbc_index_rf.sv",
     "rtl/pbc_reset_sync.sv",
+    "rtl/pbc_sram_clock_gate.sv",
     "rtl/pbc_stage_ram.sv",
     "rtl/pbc_sync_bit.sv",
     "rtl/pbc_tag_ram.sv",

@@ -10,6 +10,21 @@ module pbc_index_rf (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  pbc_sram_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_enable),
+    .gated_clk(read_clk)
+  );
+
+  pbc_sram_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (write_enable),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
     .rdata_out(read_data),
     .raddr_in (read_address),
@@ -18,8 +33,8 @@ module pbc_index_rf (
     .waddr_in (write_address),
     .wen_in   (write_enable),
     .wmask_in (write_mask),
-    .rclk     (clk),
-    .wclk     (clk)
+    .rclk     (read_clk),
+    .wclk     (write_clk)
   );
 
 endmodule

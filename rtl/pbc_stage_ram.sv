@@ -8,12 +8,20 @@ module pbc_stage_ram (
   output logic [255:0] read_data
 );
 
+  logic macro_clk;
+
+  pbc_sram_clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (chip_enable),
+    .gated_clk(macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
     .rd_out (read_data),
     .addr_in(address),
     .we_in  (write_enable),
     .wd_in  (write_data),
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (chip_enable)
   );
 
