@@ -97,7 +97,7 @@ dict for {group pins} $groups {
   set driver [add_clock_buffer BUFx8_ASAP7_75t_SL clk_tap_${group}_driver $spine clk_tap_$group 0 0]
   set net [[$driver findITerm Y] getNet]
   foreach iterm $pins {
-    $iterm connect $net
+    [dict get $::pbc_sram_gate_of $iterm] connect $net
   }
   dict set chains $group [list $driver]
   dict set heads $group [list $x $spine_y]
@@ -172,6 +172,10 @@ global_connect
 read_constraints
 lassign [register_arrivals_ps clk] mean least most
 puts [format "Clock: after the taps, clk registers arrive at %.1f ps mean, %.1f to %.1f ps" $mean $least $most]
+
+# Stitch the scan chains again in clock-group order
+source flow/pbc_top/scan_order.tcl
+read_constraints
 
 # Repair setup and hold against the propagated tree
 repair_timing_helper

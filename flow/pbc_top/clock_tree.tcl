@@ -41,19 +41,30 @@ set clk_net [[$block findBTerm clk] getNet]
 set drivers [group_flop_loads $clk_net $::env(PBC_CLOCK_GROUP_CELL) $group $extent clk_group]
 puts "Clock: [llength $drivers] group buffers for the ungated registers of clk"
 
-# Take the SRAM clock pins off clk. The register files have a read and a write clock, so the 18 macros have
-# 20 clock pins.
+# Take the SRAM clock gates off clk. Each of the 20 SRAM clock pins (the register files have a read and a write
+# clock) has a gate of its own in the SRAM wrapper, which the taps will drive. The gates are SLVT like the rest
+# of the clock path.
+set sram_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set ::pbc_sram_clock_pins {}
+set ::pbc_sram_gate_of {}
 set macros [insts_of_master fake*]
 foreach macro $macros {
   foreach iterm [$macro getITerms] {
-    if {[$iterm getNet] ne $clk_net} continue
-    $iterm disconnect
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} continue
+    set gate [$driver getInst]
+    if {[[$gate findITerm CLK] getNet] ne $clk_net} {
+      error "Clock: the gate [$gate getName] of [$macro getName] is not on clk"
+    }
+    $gate swapMaster $sram_gate
+    [$gate findITerm CLK] disconnect
     lappend ::pbc_sram_clock_pins $iterm
+    dict set ::pbc_sram_gate_of $iterm [$gate findITerm CLK]
   }
 }
 if {[llength $macros] != 18 || [llength $::pbc_sram_clock_pins] != 20} {
-  error "Clock: [llength $::pbc_sram_clock_pins] clock pins of [llength $macros] SRAMs found on clk, not 20 of 18"
+  error "Clock: [llength $::pbc_sram_clock_pins] gated clock pins of [llength $macros] SRAMs found, not 20 of 18"
 }
 
 # Root buffer under the clk pin, at the top of the beat 1 channel. It drives the trunk, which the tree builder

@@ -59,66 +59,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set chain_order($chain) $order
 }
 
-# Keep each chain from ending on a synchronizer's first stage, whose output may be metastable
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set order $chain_order($chain)
-  set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [string match *_sync.stage1* [string map {\\ ""} [[lindex $order $end] getName]]]} {
-    incr end -1
-  }
-  set chain_order($chain) [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] \
-    [list [lindex $order $end]]]
-}
-
-# Stitch each chain from its scan input to its scan output
+# Keep each chain from ending on a synchronizer's first stage, then stitch it
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set order $chain_order($chain)
-
-  # Feed the first flop from scan_in, after the port buffer if there is one
-  set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set loads [$input getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set input [output_net [[lindex $loads 0] getInst] Y]
-  }
-  [[lindex $order 0] findITerm SI] connect $input
-
-  # Link the flops in order
-  for {set i 1} {$i < [llength $order]} {incr i} {
-    set from [lindex $order [expr {$i - 1}]]
-    set to [lindex $order $i]
-    if {[clock_source [$from findITerm CLK]] ne [clock_source [$to findITerm CLK]]} {
-      incr latches
-    }
-    link_scan $from $to $latch_master
-  }
-
-  # Drive scan_out from the last flop in place of the tie cell. The port buffer is reused if there is one.
-  set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver [net_driver $output]
-  set buffer NULL
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set buffer [$driver getInst]
-    set output [[$buffer findITerm A] getNet]
-    set driver [net_driver $output]
-  }
-  if {$driver ne "NULL"} {
-    set tie [$driver getInst]
-    if {![string match TIE* [[$tie getMaster] getName]]} {
-      error "Scan: scan_out\[$chain\] is driven by [$tie getName], not by a tie cell"
-    }
-    odb::dbInst_destroy $tie
-  }
-  set tail [lindex $order end]
-  if {$buffer eq "NULL"} {
-    set buffer [add_cell_at $buffer_master "scan_out_${chain}_buffer" $tail]
-    [$buffer findITerm Y] connect $output
-  }
-  [$buffer findITerm A] connect [output_net $tail QN]
-  if {$output ne [[$buffer findITerm A] getNet] && ![llength [$output getITerms]]} {
-    odb::dbNet_destroy $output
-  }
-  puts "Scan: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [$tail getName]"
+  set order [keep_sync_off_end $chain_order($chain)]
+  incr latches [stitch_chain $chain $order $latch_master $buffer_master]
 }
 
 # Check the balance
