@@ -21,12 +21,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/pbc_top/clock.tcl
 
 # Timing repair margins, in ps, and the slew margin, in percent. The hold margin leaves room for the gap
-# between the flow's estimates and sign-off's extraction: in r06 the estimate was 3 to 13 ps kinder than
-# sign-off at FF, and a margin of 10 left 5 endpoints at -3.1 ps. The slew margin covers the same gap for the
-# long nets of the staged band, 10 of which ended 5 to 23% over the slow corner's limit. The ECO stage on the
-# routed database repairs again with a hold margin of its own (eco.tcl).
+# between the flow's estimates and sign-off's extraction. On the r11 database, timed both ways, the estimate
+# was kinder than the extraction by 0.8 ps on average and by at most 15.2 ps at the 99th percentile over the
+# 21,231 endpoints within 40 ps of a hold miss at FF (scripts/hold_estimate.tcl). Global routing and the ECO
+# stage repair the rest on their own parasitics with margins of their own (global_route.tcl, eco.tcl). In r11
+# a margin of 20 ps gave almost every scan link a hold buffer. The slew margin covers the same gap for the
+# long nets of the staged band, 10 of which ended 5 to 23% over the slow corner's limit in r06.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 15
 export SLEW_MARGIN        = 20
 
 # Routing. Global routing moves through-routes off M2 (global_route.tcl). ASAP7 has no antenna rules, so the flow's antenna repair finds nothing to do; it stays on.

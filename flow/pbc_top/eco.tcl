@@ -106,9 +106,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design_helper
 # The hold margin here is smaller than the earlier stages' (backend.mk), since the wires are extracted. Setup
-# gets a margin of its own here: a changed net is timed on its placement estimate until it is routed again.
+# gets a margin of its own here: a changed net is timed on its placement estimate until it is routed again,
+# and in r10 and r11 that estimate was 9.6 ps kinder than the routed net on the worst repaired path. 15 ps
+# leaves 5 ps over that error.
 set ::env(HOLD_SLACK_MARGIN) 5
-set ::env(SETUP_SLACK_MARGIN) 10
+set ::env(SETUP_SLACK_MARGIN) 15
 repair_timing_helper
 puts "ECO: after repair, changed nets on their placement estimate"
 report_worst_slack -max -digits 1
