@@ -186,6 +186,14 @@ each gate for every local group of up to 32 registers, so that each gated
 branch has the same shape. The wrapper also opens the gate while its domain is in reset, so
 that synchronous resets act behind it, and valid bits are never gated.
 
+Each SRAM clock pin has a gate of its own in the SRAM wrapper, an ICGx2
+enabled by the macro's chip enable, or for a register file by its read or
+write enable. The macros are not on the chains, so these gates have their
+test enable tied low and stay shut in shift unless the function enables them.
+The clock stage neither resizes nor copies them. The macro's own enable pins
+stay connected, so a gated edge reaches a macro exactly when it would have
+acted on a free clock.
+
 Each capture pulses one clock only, so paths between ``clk`` and ``ring_clk``
 are never captured in test, and ``func`` covers the timing of capture. A
 lockup latch sits wherever a chain passes from one clock to the other.
@@ -258,14 +266,22 @@ The flow builds this structure as buffers. A BUFx24 root under the pin drives
 the spine, which reaches a BUFx24 foot at the bottom of the beat-1 channel
 and the head of each SRAM tap. The tree below the foot is BUFx12 throughout.
 Each SRAM group (the three staged clusters, the dedupe ways and the index
-register files) hangs from the spine by a chain of BUFx4f stages whose length
-is set from the registers' measured arrival.
+register files) hangs from the spine by a chain of BUFx4f stages that drives
+the group's SRAM clock gates. The chain's length is set from the registers'
+measured arrival, so that the SRAM clock pins, behind their gates, arrive
+15 ps ahead of the registers' mean at SS.
 
-Hold binds at the SRAM inputs, not at their outputs. The SRAM clock pins are
-therefore clocked about 40 ps ahead of their channel's registers, inside the
-skew target, and delay cells on each write-register bit, ahead of its fanout
-to the four macros, cover the rest. Each channel keeps room for about 1,300
-hold cells.
+The SRAM clock pins draw the same energy on every edge, whether the macro is
+enabled or not, so they are gated. A gate's enable must settle before the
+gate's own clock edge less the gate's setup, which at SS is about 115 ps
+ahead of the macro's edge against 55 ps for the macro's derated enable setup.
+
+Hold binds at the SRAM inputs, not at their outputs. The plan clocked the SRAM
+pins about 40 ps ahead of their channel's registers, inside the skew target,
+with delay cells on each write-register bit, ahead of its fanout to the four
+macros, to cover the rest. As built, the SRAM clocks run 15 ps ahead at SS,
+which keeps the skew over flops and SRAM pins at the flops' own, and hold
+repair covers the SRAM inputs.
 
 The grid uses these layers:
 

@@ -125,7 +125,7 @@ r03, which gives it at FF.
      - `r10_eco.rst <r10_eco.rst>`_
    * - r11
      - 3bb4a9d, f986249, 90b60c3
-     - release 1.0: ``make signoff`` from a clean checkout, every stage to
+     - release 1.0 (commit 7781475): ``make signoff`` from a clean checkout, every stage to
        the final database (the same DEF and netlist as r10), own checks and
        views; ``signoff run --release``: SIGNOFF FAIL, only mutants failed
      - +4.2 at SS (sign-off)

@@ -11,8 +11,7 @@ block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 
 ![Routed pbc_top](runs/pictures/pbc_top_routed_r10.png)
 
-The design is **not signed off**. Release 1.0 is commit 7781475 (tag
-`v1.0`), with its figures from its release run (run r11), `make signoff` from a clean checkout into an empty
+The design is **not signed off**. Release 1.0 is commit 7781475, with its figures from its release run (run r11), `make signoff` from a clean checkout into an empty
 build folder, ends `signoff run signoff/pbc_top.toml --release` with
 **SIGNOFF FAIL**, 28 checks passed and mutants failed. Mutants catches 24
 of 30 on the default draw against a bar of 26, and stands as a listed miss
@@ -26,7 +25,7 @@ checks pass on the database that `make signoff` builds. The RTL is frozen
 
 | | |
 |---|---|
-| Commit | 7781475 (tag `v1.0`). Run r11 built and judged its database at f986249 and wrote its views at 90b60c3. 90b60c3 changes only the views step and its documentation, and 7781475 only records and notes |
+| Commit | 7781475. Run r11 built and judged its database at f986249 and wrote its views at 90b60c3. 90b60c3 changes only the views step and its documentation, and 7781475 only records and notes |
 | Run | r11: `make signoff` from a fresh clone into an empty build folder, at 8 threads; record [runs/r11_release.rst](runs/r11_release.rst) |
 | Verdict, `signoff run --release` | SIGNOFF FAIL pbc_top (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults |
 | Verdict, sign-off step of `make signoff` | SIGNOFF OPEN: 27 passed, open: mutants (lock not compared in that folder; the release run compared it and passed) |
