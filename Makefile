@@ -21,8 +21,8 @@ SYNTH_IN = $(RTL) design.json flow/pbc_top/config.mk flow/pbc_top/func.sdc flow/
 FLOORPLAN_IN = flow/pbc_top/config.mk $(filter-out flow/lib/clock.tcl flow/lib/session.tcl,$(wildcard flow/lib/*.tcl)) flow/pbc_top/setup.tcl flow/pbc_top/floorplan.tcl \
 	flow/pbc_top/pins.tcl flow/pbc_top/pdn.tcl
 PLACE_IN = flow/pbc_top/config.mk flow/lib/scan.tcl flow/pbc_top/scan.tcl flow/pbc_top/place.tcl
-CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl \
-	$(wildcard flow/pbc_top/*.sdc)
+CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/lib/scan.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl \
+	flow/pbc_top/scan_order.tcl $(wildcard flow/pbc_top/*.sdc)
 ROUTE_IN = flow/pbc_top/backend.mk flow/pbc_top/global_route.tcl
 ECO_IN = flow/pbc_top/backend.mk flow/pbc_top/extract.tcl flow/pbc_top/eco.tcl
 FINAL_IN = flow/pbc_top/backend.mk flow/pbc_top/final.tcl
