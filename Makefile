@@ -357,3 +357,57 @@ test-views:
 	grep -q "FAIL: macro u_index_store.g_half\[0\].u_rf.u_macro (fakeregfile_128x64) is missing" \
 		$(VIEWS_OUT)/tests/dropped_macro.log
 	@echo "Each views check failed on its broken view, as it must"
+
+# Hold buffers by the endpoints they fix, and sign-off's power by group, unit, clock level and macro
+BREAKDOWN_NETLIST ?= $(RESULTS)/6_final.v
+BREAKDOWN_POWER_DIR ?= build/signoff/pbc_top
+BREAKDOWN_LIMITS ?= signoff/pbc_top.limits.toml
+BREAKDOWN_OUT ?= build/breakdown
+BREAKDOWN_TESTS ?= build/breakdown_tests
+BREAKDOWN_PYTHON = FLOW_HOME=$(FLOW_HOME) python3
+BREAKDOWN_POWER_CASES = drop-column bad-row drop-row drop-file report-figure activity-line limits
+
+.PHONY: breakdown test-breakdown
+breakdown:
+	mkdir -p $(BREAKDOWN_OUT)
+	$(BREAKDOWN_PYTHON) scripts/breakdown_hold.py $(BREAKDOWN_NETLIST) --report $(BREAKDOWN_POWER_DIR)/report.json \
+		--out $(BREAKDOWN_OUT)/hold_buffers.txt
+	$(BREAKDOWN_PYTHON) scripts/breakdown_power.py --netlist $(BREAKDOWN_NETLIST) --power-dir $(BREAKDOWN_POWER_DIR) \
+		--limits $(BREAKDOWN_LIMITS) --out $(BREAKDOWN_OUT)/power.txt
+
+# Show that each breakdown fails on a bad input. The hold breakdown gets no netlist, a line that is no Verilog, a
+# cell without LEF, a hold buffer with an open output and a report with another cell area. The power breakdown
+# gets a power table without a column, with a total that is no number and without a hold buffer, a folder
+# without its clock log, a report with another clock power, an activity that is no number and limits without
+# the macro estimates.
+test-breakdown:
+	mkdir -p $(BREAKDOWN_TESTS)
+	! $(BREAKDOWN_PYTHON) scripts/breakdown_hold.py $(BREAKDOWN_TESTS)/missing.v > $(BREAKDOWN_TESTS)/missing.log
+	grep -q "FAIL: no netlist" $(BREAKDOWN_TESTS)/missing.log
+	for mode in garbage unknown-cell open-hold; do \
+		python3 tests/cases/break_hold_netlist.py --mode $$mode $(BREAKDOWN_NETLIST) $(BREAKDOWN_TESTS)/$$mode.v || exit 1; \
+		! $(BREAKDOWN_PYTHON) scripts/breakdown_hold.py $(BREAKDOWN_TESTS)/$$mode.v > $(BREAKDOWN_TESTS)/$$mode.log || exit 1; \
+	done
+	grep -q "FAIL: .*expected '(', found 'is'" $(BREAKDOWN_TESTS)/garbage.log
+	grep -q "FAIL: no model for 1 cells: .*_NO_LEF" $(BREAKDOWN_TESTS)/unknown-cell.log
+	grep -q "FAIL: 1 hold buffers reach no register, macro or port" $(BREAKDOWN_TESTS)/open-hold.log
+	python3 tests/cases/break_power_dir.py --mode report-figure --figure cell_area_um2 $(BREAKDOWN_POWER_DIR) \
+		$(BREAKDOWN_TESTS)/cell-area
+	! $(BREAKDOWN_PYTHON) scripts/breakdown_hold.py $(BREAKDOWN_NETLIST) --report $(BREAKDOWN_TESTS)/cell-area/report.json \
+		> $(BREAKDOWN_TESTS)/cell-area.log
+	grep -q "FAIL: the cell area is .* um2, the report's cell_area_um2" $(BREAKDOWN_TESTS)/cell-area.log
+	for mode in $(BREAKDOWN_POWER_CASES); do \
+		python3 tests/cases/break_power_dir.py --mode $$mode --limits $(BREAKDOWN_LIMITS) $(BREAKDOWN_POWER_DIR) \
+			$(BREAKDOWN_TESTS)/$$mode || exit 1; \
+		limits=$(BREAKDOWN_LIMITS); test $$mode != limits || limits=$(BREAKDOWN_TESTS)/limits/limits.toml; \
+		! $(BREAKDOWN_PYTHON) scripts/breakdown_power.py --netlist $(BREAKDOWN_NETLIST) \
+			--power-dir $(BREAKDOWN_TESTS)/$$mode --limits $$limits > $(BREAKDOWN_TESTS)/power_$$mode.log || exit 1; \
+	done
+	grep -q "FAIL: .*instances.tsv: the header is .* (missing leakage_w)" $(BREAKDOWN_TESTS)/power_drop-column.log
+	grep -q "FAIL: .*instances.tsv:2: a power is not a number" $(BREAKDOWN_TESTS)/power_bad-row.log
+	grep -q "FAIL: 1 instances of the netlist have no power: hold" $(BREAKDOWN_TESTS)/power_drop-row.log
+	grep -q "FAIL: no clock log .*clocks.log" $(BREAKDOWN_TESTS)/power_drop-file.log
+	grep -q "FAIL: the sums differ from the report: clock_power_mw" $(BREAKDOWN_TESTS)/power_report-figure.log
+	grep -q "FAIL: .*activity.tcl:[0-9]*: cannot read the activity" $(BREAKDOWN_TESTS)/power_activity-line.log
+	grep -q "FAIL: .*limits.toml has no \[power\] macro_mw" $(BREAKDOWN_TESTS)/power_limits.log
+	@echo "Each breakdown failed on its bad input, as it must"
