@@ -230,3 +230,79 @@ The same cases confirmed the macro area and the outline, the cluster sizes,
 the south pin pitch, the SRAM read path, the header deadline, the slot range,
 the descriptor fields, the longest block of 202 beats and the all-unique
 throughput.
+
+Clock and test changes of release 1.1
+-------------------------------------
+
+The SRAM clock gates and the scan chains stitched in clock-group order were
+reviewed before the run that builds them, against Specification and the
+change alone, by working cases through the change in the same way. The
+findings are T1 to T6.
+
+.. list-table:: Findings on the 1.1 changes
+   :header-rows: 1
+   :widths: 5 16 31 9 23 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The gate's simulation model could move the SRAM edge a cycle late
+     - A model that drives the gated clock from a non-blocking assignment
+       puts the macro's edge after the registers update, so the macro takes
+       the next cycle's address and data.
+     - Moderate
+     - The gate is an ICG cell instance, and the simulators use models made
+       from its Liberty, a level latch and a continuous AND.
+     - The bench passes on the RTL with the gates (sign-off bench, 14 of 14),
+       and the gate-level runs from three random starts and all ones in the
+       release run
+   * - T2
+     - The re-stitch could overwrite the clock script's variables
+     - The re-stitch runs in the clock script's scope, where ``groups`` and
+       ``chains`` hold the SRAM taps. A later read of either would fail or
+       report register groups as SRAM groups.
+     - Moderate
+     - The re-stitch uses names of its own (``scan_chains``,
+       ``clock_groups``), and the clock script reads neither name after it.
+     - Clock stage of run r12
+   * - T3
+     - The clock stage might not load the scan procedures
+     - The re-stitch calls the scan procedures. If the clock stage did not
+       load them, it would stop at the first call.
+     - Minor
+     - Every stage script loads all of the flow's procedure files through
+       its setup script, and the clock stage's inputs now list the scan
+       procedures, so the stage runs again when they change.
+     - Clock stage of run r12
+   * - T4
+     - Removing a shared tie cell would leave the gates' test enables
+       undriven
+     - Synthesis maps every constant low to one tie cell. If the scan output
+       and the 20 SRAM gates' test enables shared it, stitching a chain would
+       delete it and leave those pins floating.
+     - Moderate
+     - A scan output's tie is removed only when the port is its one load.
+       The floorplan stage already gives each tied pin a tie of its own.
+     - ``structure`` and ``equiv`` in the release run's sign-off
+   * - T5
+     - The reordered chain is not kept where the stitching reads it
+     - The synchronizer rule returns the reordered chain, which is stitched
+       at once and not stored back. Code that later read the stored order
+       would see the last flop in the wrong place.
+     - Minor
+     - Nothing reads the stored order after stitching. The chains are traced
+       from the netlist wherever they are checked.
+     - ``make scan-sim`` on the final netlist of the release run
+   * - T6
+     - Specification did not describe the SRAM gates or the 15 ps offset
+     - Specification described the SRAM taps as buffer chains to the pins,
+       the SRAM clocks as 40 ps early and every clock gate as copied per
+       group.
+     - Minor
+     - Specification, Test and Clock and power, describe the gates, their
+       enable timing and the offset as built.
+     - This document
