@@ -111,8 +111,10 @@ fixes are part of Specification and Interface.
      - Moderate
      - The gate wrapper opens the gate while its domain is in reset, and
        valid bits are never gated.
-     - ``resets``, a core reset in mid-drain and then a new block. The
-       gate-level runs from random start states have not been run yet.
+     - ``resets``, a core reset in mid-drain and then a new block. Release
+       1.0 (run r11): sign-off ``gatesim`` runs every case on the
+       synthesized and the final netlist from three random start states and
+       from all ones, and every run passes.
    * - R11
      - Hold binds at the SRAM inputs, with no room reserved for it
      - Each input needs 63 ps at the fast corner and a scan flop gives about
@@ -122,10 +124,15 @@ fixes are part of Specification and Interface.
      - SRAM clock pins about 40 ps ahead of their channel's registers, and
        delay cells on each write-register bit ahead of its fanout, with room
        for about 1,300 in each channel.
-     - Run r06, sign-off on the routed database: hold at FF closes at every
-       SRAM input; the only FF hold misses (-3.1 ps, 5 endpoints) are at
-       vertex input ports. Hold buffers are 4.07% of cell area, and the SRAM
-       clocks arrive 38 ps ahead of the register mean at every corner.
+     - Release 1.0 (run r11), sign-off and ``make measure`` on the final
+       database: hold is met at every SRAM input at every corner. The SRAM
+       clocks run 11.6, 20.7 and 27.6 ps ahead of the register mean at SS,
+       TT and FF, since from r07 the taps aim at 15 ps at SS to keep the
+       skew the flops' own, so hold repair covers the SRAM inputs instead of
+       delay cells: 1,165 hold buffers, 0.67% of the cell area, of 14,353 in
+       all (8.30%, r11 breakdown). Release 1.1 keeps the 15 ps offset and
+       puts each SRAM clock behind a gate of its own, whose delay lies
+       inside the tap's target (run r12).
    * - R12
      - Ring ports have no time left in scan shift
      - With ``ring_clk`` at 5 ns in ``shift`` and a 5 ns budget each way,
