@@ -48,13 +48,14 @@ set sample_offset [expr {$mean - [lindex [register_arrivals_ps clk $stride] 0]}]
 puts [format "Clock: every %dth register, offset %.1f ps from the whole mean" $stride $sample_offset]
 
 # Each SRAM group hangs from the spine through a tap: a chain of buffers from the spine, down its channel, to
-# a driver at the group's clock pins. The SRAMs are clocked 15 ps ahead of the registers' mean at SS, so that
-# at every corner they stay near the earliest registers and the skew over flops and SRAM pins is about the
-# flops' own. The taps gain on the tree towards FF: 25 ps at SS became 35 ps at FF, which missed the skew by
-# 3 ps there. The plan's 40 ps would have added more, and hold repair covers the SRAM inputs with delay cells
-# instead. Chains are lengthened or shortened a stage at a time until every tap arrives within 5 ps of that
-# target.
-set early 15.0
+# a driver at the group's SRAM clock gates. The SRAM pins, behind their gates, are clocked 8 ps ahead of the
+# registers' mean at SS, so that at every corner they stay near the earliest registers and the skew over
+# flops and SRAM pins is about the flops' own. The taps gain on the tree towards FF, and the gates more than
+# the buffers: with the gates, 16 ps ahead at SS became 32 ps at FF, for 77 ps of skew there on the clock
+# stage's estimate (r12's first clock stage; r11 had 69 ps at that stage and 71 ps extracted). The plan's
+# 40 ps would have added more, and hold repair covers the SRAM inputs with delay cells instead. Chains are
+# lengthened or shortened a stage at a time until every tap arrives within 5 ps of that target.
+set early 8.0
 set tolerance 5.0
 set target [expr {$mean - $early}]
 
