@@ -163,6 +163,21 @@ clock-breakdown:
 		$(OPENROAD) scripts/clock_breakdown.tcl || exit 1; \
 	done
 
+# Hold slack of every endpoint of a database on the flow's placement estimate and on extracted parasitics, at
+# the fast and the slow corner, with the gap between them summarized (scripts/hold_estimate.tcl)
+ESTIMATE_ODB ?= $(RESULTS)/6_final.odb
+ESTIMATE_SPEF_DIR ?= build/signoff/pbc_top/parasitics
+ESTIMATE_OUT ?= build/hold_estimate
+.PHONY: hold-estimate
+hold-estimate:
+	mkdir -p $(ESTIMATE_OUT)
+	for corner in FF SS; do \
+		ESTIMATE_ODB=$(ESTIMATE_ODB) ESTIMATE_CORNER=$$corner ESTIMATE_SPEF=$(ESTIMATE_SPEF_DIR)/$$corner.spef \
+		ESTIMATE_OUT=$(ESTIMATE_OUT)/$$corner.tsv $(OPENROAD) scripts/hold_estimate.tcl > $(ESTIMATE_OUT)/$$corner.log \
+		|| { tail -n 5 $(ESTIMATE_OUT)/$$corner.log; exit 1; }; \
+		grep '^hold_estimate:' $(ESTIMATE_OUT)/$$corner.log; \
+	done
+
 # Picture of a stage's database
 image-%: $(RESULTS)/%.odb
 	mkdir -p build/flow_pics

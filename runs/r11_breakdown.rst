@@ -4,7 +4,8 @@ r11 breakdown: where the area and power of release 1.0 go
 The release 1.0 database (run r11, commit 7781475) taken apart with ``make
 breakdown`` (``scripts/breakdown_hold.py`` on the final netlist,
 ``scripts/breakdown_power.py`` on the release sign-off run's power folder)
-and ``scripts/hold_estimate.tcl``. No stage ran. Every total below equals
+and ``make hold-estimate`` (``scripts/hold_estimate.tcl``) on the release
+sign-off run's extracted parasitics. No stage ran. Every total below equals
 the sign-off report's: 14,353 hold buffers of 1,046.33 um2 in 12,604.51 um2
 of standard cells (8.30%), and 169.373 mW.
 
@@ -58,8 +59,8 @@ of a hold miss:
 ======  =========  =======  ===============  ===============  =======
 Corner  Endpoints  Mean ps  99th pct, ps     99.9th pct, ps   Max ps
 ======  =========  =======  ===============  ===============  =======
-FF      21,231     0.8      15.2             28.2             32.4
-SS      351        4.1      22.8             27.7             29.2
+FF      21,231     0.8      15.2             28.1             32.4
+SS      351        4.0      22.8             27.7             29.2
 ======  =========  =======  ===============  ===============  =======
 
 Over the 13,350 SI pins alone at FF the gap was 0.6 ps on average and 12.2 ps

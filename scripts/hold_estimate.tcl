@@ -53,3 +53,36 @@ foreach pin $endpoints estimate $estimated {
 }
 close $out
 puts [format "hold_estimate: worst extracted %.1f ps; table in %s" $worst $::env(ESTIMATE_OUT)]
+
+# Summarize the gap over the endpoints near a hold miss, and over the scan inputs
+proc gap_summary {label gaps} {
+  if {$gaps eq {}} {
+    error "hold_estimate: no endpoint for $label"
+  }
+  set sorted [lsort -real $gaps]
+  set count [llength $sorted]
+  set sum 0.0
+  foreach gap $sorted {
+    set sum [expr {$sum + $gap}]
+  }
+  set p99 [lindex $sorted [expr {int(0.99 * ($count - 1))}]]
+  set p999 [lindex $sorted [expr {int(0.999 * ($count - 1))}]]
+  puts [format "hold_estimate: %s, %d endpoints: estimate kinder by %.1f ps on average, %.1f at the 99th percentile,\
+    %.1f at the 99.9th, %.1f at most" $label $count [expr {$sum / $count}] $p99 $p999 [lindex $sorted end]]
+}
+set near {}
+set scan {}
+set in [open $::env(ESTIMATE_OUT)]
+gets $in
+while {[gets $in line] >= 0} {
+  lassign [split $line "\t"] name estimate extracted
+  if {$extracted < 40.0} {
+    lappend near [expr {$estimate - $extracted}]
+  }
+  if {[string match */SI $name]} {
+    lappend scan [expr {$estimate - $extracted}]
+  }
+}
+close $in
+gap_summary "within 40 ps of a miss" $near
+gap_summary "scan inputs" $scan
