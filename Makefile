@@ -295,6 +295,10 @@ VIEWS_CORNERS ?= SS TT FF
 VIEWS_OPENROAD = openroad -no_init -threads 4 -exit
 VIEWS_PYTHON = FLOW_HOME=$(FLOW_HOME) openroad -python -no_init -threads 4
 VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_OUT)/pbc_top_$(corner).lib,$(VIEWS_OUT)/pbc_top_arrivals_$(corner).tsv)
+VIEWS_MODES ?= func shift
+VIEWS_SDC_DIR = flow/pbc_top
+VIEWS_CONSTRAINTS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(corner)=$(VIEWS_OUT)/sdc/pbc_top_$(mode)_$(corner).sdc,$(VIEWS_OUT)/pbc_top_$(corner).spef,$(VIEWS_OUT)/work/pbc_top_$(mode)_$(corner).slacks.tsv))
 
 .PHONY: views views-build views-check test-views
 views: views-build
@@ -302,16 +306,17 @@ views: views-build
 
 # The models are timed without the input drivers of func.sdc, since write_timing_model would count the
 # driver of the clock port into every arc. A driving cell cannot be unset in a session, so each model reads a
-# copy of func.sdc without that line.
+# copy of func.sdc without that line. The constraints are written one file a mode and corner, since each port
+# delay holds its corner's clock arrival in place of the sign-off procedure that measures it.
 views-build:
 	@case "$(VIEWS_OUT)" in *..*|build/flow|build/flow/*|build/signoff|build/signoff/*) \
 		echo "views: VIEWS_OUT must not be in the flow's or sign-off's folders"; exit 1;; \
 		build/?*) ;; *) echo "views: VIEWS_OUT must be a folder under build/"; exit 1;; esac
 	rm -rf $(VIEWS_OUT)
-	mkdir -p $(VIEWS_OUT)/work
+	mkdir -p $(VIEWS_OUT)/work $(VIEWS_OUT)/sdc
 	python3 scripts/views/collect.py --config signoff/pbc_top.toml --odb $(VIEWS_ODB) --gds $(VIEWS_GDS) \
 		--spef-dir $(VIEWS_SPEF_DIR) --corners '$(VIEWS_CORNERS)' --report $(VIEWS_REPORT) \
-		--timing-dir $(VIEWS_TIMING_DIR) --out $(VIEWS_OUT)
+		--timing-dir $(VIEWS_TIMING_DIR) --modes '$(VIEWS_MODES)' --sdc-dir $(VIEWS_SDC_DIR) --out $(VIEWS_OUT)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) $(VIEWS_OPENROAD) scripts/views/abstract.tcl
 	$(VIEWS_PYTHON) scripts/views/pin_file.py $(VIEWS_ODB) $(VIEWS_OUT)/pbc_top_pins.csv
 	test $$(grep -c '^set_driving_cell ' flow/pbc_top/func.sdc) -eq 1
@@ -322,8 +327,16 @@ views-build:
 		VIEWS_ARRIVALS=$(VIEWS_OUT)/pbc_top_arrivals_$$corner.tsv \
 		$(VIEWS_OPENROAD) scripts/views/timing_model.tcl || exit 1; \
 	done
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_OUT)/pbc_top_$$corner.spef \
+		VIEWS_SDC=$(VIEWS_SDC_DIR)/$$mode.sdc VIEWS_WORK=$(VIEWS_OUT)/work \
+		VIEWS_CONSTRAINTS=$(VIEWS_OUT)/sdc/pbc_top_$${mode}_$$corner.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(VIEWS_OPENROAD) scripts/views/constraints.tcl || exit 1; \
+	done; done
 
-# Abstract, models and netlists against the database, the pin file and the port budgets
+# Abstract, models and netlists against the database, the pin file and the port budgets. The constraints are
+# read in a plain OpenSTA session with the netlist and parasitics and nothing of the flow's, and must time each
+# port as the flow's constraints did on the database.
 views-check:
 	status=0; \
 	$(VIEWS_PYTHON) scripts/views/check_lef.py $(VIEWS_OUT)/pbc_top.lef $(VIEWS_ODB) $(VIEWS_OUT)/pbc_top_pins.csv \
@@ -334,11 +347,15 @@ views-check:
 		|| { echo "make views: the logical netlist check failed"; status=1; }; \
 	$(VIEWS_PYTHON) scripts/views/check_netlist.py --supplies $(VIEWS_ODB) $(VIEWS_OUT)/pbc_top_pg.v \
 		|| { echo "make views: the netlist check with supplies failed"; status=1; }; \
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/views/check_sdc.py $(VIEWS_OUT)/pbc_top.v $(VIEWS_OUT)/work $(VIEWS_CONSTRAINTS) \
+		|| { echo "make views: the constraints check failed"; status=1; }; \
 	exit $$status
 
 # Show that each views check fails on a broken view: an abstract with two south pins swapped, an SS model
 # without vtx_valid, an SS model with a slow clock-to-output arc on vtx_ready, the SS model given as the FF
-# model, the block's arrivals without the earliest one of vtx_ready, and a netlist without a macro
+# model, the block's arrivals without the earliest one of vtx_ready, a netlist without a macro, and SS
+# constraints that source the sign-off procedures, call at_mean_arrival, name a port the block lacks or give
+# vtx_ready its budget without the clock arrival
 test-views:
 	@test -f $(VIEWS_OUT)/pbc_top.lef || { echo "test-views: no views in $(VIEWS_OUT), run make views first"; exit 1; }
 	mkdir -p $(VIEWS_OUT)/tests
@@ -371,6 +388,24 @@ test-views:
 		> $(VIEWS_OUT)/tests/dropped_macro.log
 	grep -q "FAIL: macro u_index_store.g_half\[0\].u_rf.u_macro (fakeregfile_128x64) is missing" \
 		$(VIEWS_OUT)/tests/dropped_macro.log
+	for mode in source proc port; do \
+		python3 tests/cases/break_sdc.py --mode $$mode $(VIEWS_OUT)/sdc/pbc_top_func_SS.sdc \
+			$(VIEWS_OUT)/tests/constraints_$$mode.sdc || exit 1; \
+		! FLOW_HOME=$(FLOW_HOME) python3 scripts/views/check_sdc.py $(VIEWS_OUT)/pbc_top.v $(VIEWS_OUT)/tests/work \
+			SS=$(VIEWS_OUT)/tests/constraints_$$mode.sdc > $(VIEWS_OUT)/tests/constraints_$$mode.log || exit 1; \
+	done
+	grep -q "FAIL: .*constraints_source.sdc line [0-9]* sources /opt/signoff/sdc.tcl" \
+		$(VIEWS_OUT)/tests/constraints_source.log
+	grep -q "FAIL: .*constraints_proc.sdc line [0-9]* uses at_mean_arrival, which plain OpenSTA does not have" \
+		$(VIEWS_OUT)/tests/constraints_proc.log
+	grep -q "FAIL: .*constraints_port.sdc does not read cleanly: Warning .*port 'vtx_spare' not found" \
+		$(VIEWS_OUT)/tests/constraints_port.log
+	python3 tests/cases/break_sdc.py --mode budget $(VIEWS_OUT)/sdc/pbc_top_func_SS.sdc $(VIEWS_OUT)/tests/constraints_budget.sdc
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/views/check_sdc.py $(VIEWS_OUT)/pbc_top.v $(VIEWS_OUT)/tests/work \
+		SS=$(VIEWS_OUT)/tests/constraints_budget.sdc,$(VIEWS_OUT)/pbc_top_SS.spef,$(VIEWS_OUT)/work/pbc_top_func_SS.slacks.tsv \
+		> $(VIEWS_OUT)/tests/constraints_budget.log
+	grep -q "FAIL: .*constraints_budget.sdc: vtx_ready max slack .* ps, where the flow's constraints give .* ps" \
+		$(VIEWS_OUT)/tests/constraints_budget.log
 	@echo "Each views check failed on its broken view, as it must"
 
 # Hold buffers by the endpoints they fix, and sign-off's power by group, unit, clock level and macro

@@ -29,7 +29,8 @@ and checks each against the database before you receive it.
    ``pbc_top_arrivals_SS.tsv``, ...          The block's earliest (``min``) and latest (``max``) arrival at
                                              each output against its clock, with the constraints' derates,
                                              one file a corner
-   ``sdc/``                                  The block's constraints, ``func`` and ``shift``
+   ``sdc/pbc_top_func_SS.sdc``, ...          The block's constraints of ``func`` and ``shift``, one file a
+                                             mode and corner, with every delay a number (see Constraints)
    ``pbc_top_pins.csv``                      Name, direction, side, layer and position of every pin, in the
                                              order of the neighbours' ports along each edge
    ``signoff/``                              The sign-off reports of the run the views come from, with its
@@ -78,6 +79,53 @@ So time the hold of your registers that capture the block's outputs with
 the ``min`` arrivals of ``pbc_top_arrivals_FF.tsv`` (for example as
 ``set_min_delay`` budgets, or by timing flat), never with the models alone,
 and allow the last three columns in the setup of your capturing registers.
+
+Constraints
+-----------
+
+``make views`` writes the block's constraints for each mode and corner, such
+as ``sdc/pbc_top_func_SS.sdc`` and ``sdc/pbc_top_shift_FF.sdc``. Each file
+stands on its own. It sources no file, calls no procedure of the block's flow,
+and gives every delay as a number in ps. The views check reads each file in a
+plain OpenSTA session with the corner's libraries, ``pbc_top.v`` and the
+corner's SPEF, and fails if the file sources another file, calls a procedure
+that OpenSTA lacks or reads with a warning. It then times every port with the file
+and requires the slack that the flow's own constraints give on the database,
+within 0.05 ps.
+
+The block's flow counts each port budget from the clock arrival at a
+reference register, the one whose arrival is nearest the mean arrival of the
+block's registers (see Port timing). In the delivered files every port delay
+counts from the clock edge at the block's clock port instead, with the
+block's clock tree propagated. Each input delay is the budget plus the
+reference register's arrival, and each output delay is the budget less that
+arrival. The ``-max`` delays take the register's late arrival and the ``-min``
+delays its early one, as OpenSTA does with a reference pin. At SS, for
+example, the 400 ps budget of ``vtx_valid`` becomes a ``-max`` input delay of
+696.75 ps, and that of ``vtx_ready`` a ``-max`` output delay of 103.25 ps.
+
+The arrivals differ by up to 84 ps between SS and FF, so each corner has a
+file of its own. Read the file of the corner that you time. Each file gives
+its arrivals and reference registers in its header.
+
+.. table:: Clock arrivals in the ``func`` port delays in run r11 (ps)
+
+   ============  ============  ========  ========  ========
+   Clock         Arrival       SS        TT        FF
+   ============  ============  ========  ========  ========
+   ``clk``       Mean          274.81    223.50    197.33
+   \             Early, -min   252.86    205.60    181.64
+   \             Late, -max    296.75    241.40    213.02
+   ``ring_clk``  Mean          199.55    150.59    125.53
+   \             Early, -min   186.42    140.02    116.77
+   \             Late, -max    212.65    161.15    134.30
+   ============  ============  ========  ========  ========
+
+The ``shift`` files hold the arrivals with ``scan_en`` held high, which lie
+within 5 ps of these. If you time the block flat with a file, ``pbc_top.v``
+and the SPEF of the same corner, you time its ports as the flow's own
+constraints do on the database. The budgets of your own side are those of
+Port timing, which count from the mean arrival.
 
 Pins
 ----

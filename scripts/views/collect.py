@@ -4,7 +4,6 @@ import argparse
 import hashlib
 import json
 import os
-import re
 import shutil
 import sys
 import tomllib
@@ -29,28 +28,6 @@ def copy(source, target):
     os.makedirs(os.path.dirname(target), exist_ok=True)
     shutil.copyfile(source, target)
     print(f"Views: copied {source} to {target}")
-
-
-# Gather each SDC and the repository files it sources. Tool files stay where they are installed.
-def constraint_files(path, found, tools):
-    if path in found:
-        return
-    if not os.path.isfile(path):
-        fail(f"no constraints file {path}")
-    found.append(path)
-    for line in open(path):
-        match = re.match(r"\s*source\s+(\S+)\s*$", line)
-        if match is None:
-            continue
-        name = match.group(1)
-        if "$" in name or "[" in name:
-            fail(f"{path} sources {name}, which names a variable")
-        if os.path.isabs(name):
-            if not os.path.isfile(name):
-                fail(f"{path} sources {name}, which does not exist")
-            tools.setdefault(name, []).append(path)
-        else:
-            constraint_files(name, found, tools)
 
 
 def read_report(path):
@@ -109,7 +86,7 @@ def summary(report, path, sdc_notes):
 
 def main():
     parser = argparse.ArgumentParser()
-    for name in ("config", "odb", "gds", "spef-dir", "corners", "report", "timing-dir", "out"):
+    for name in ("config", "odb", "gds", "spef-dir", "corners", "modes", "sdc-dir", "report", "timing-dir", "out"):
         parser.add_argument(f"--{name}", required=True)
     arguments = parser.parse_args()
     corners = arguments.corners.split()
@@ -126,7 +103,13 @@ def main():
         modes = tomllib.load(file).get("mode", [])
     if not modes:
         fail(f"{arguments.config} names no mode")
-    sdcs = [name for mode in modes for name in mode.get("sdc", [])]
+
+    # Hold the modes to those that the views write constraints for, one flow SDC each
+    expected = {name: [f"{arguments.sdc_dir}/{name}.sdc"] for name in arguments.modes.split()}
+    given = {mode.get("name"): mode.get("sdc", []) for mode in modes}
+    if given != expected:
+        fail(f"{arguments.config} gives the modes {given}, where the views write {expected}")
+    sdcs = [name for mode in modes for name in mode["sdc"]]
     report = read_report(arguments.report)
     match_inputs(report, [(arguments.odb, ".odb"), (arguments.gds, ".gds")] + [(name, name) for name in sdcs])
 
@@ -139,18 +122,10 @@ def main():
             fail(f"{path} is not a SPEF of pbc_top")
         copy(path, os.path.join(arguments.out, f"pbc_top_{corner}.spef"))
 
-    # Copy each mode's constraints and the files they source, at their paths in the repository
-    found, tools = [], {}
-    for name in sdcs:
-        constraint_files(name, found, tools)
-    for name in found:
-        copy(name, os.path.join(arguments.out, "sdc", name))
-    notes = [f"{mode['name']}: {' '.join(mode.get('sdc', []))}" for mode in modes]
-    notes.append("Read them with sdc/ as the working folder, after 'set ::clock_tree_built 1' on the routed block.")
-    for name in found:
-        for variable in sorted(set(re.findall(r"::env\((\w+)\)", open(name).read()))):
-            notes.append(f"{name} reads the environment variable {variable}, which sign-off leaves unset")
-    notes += [f"{' and '.join(sorted(set(users)))} source {name}, which is not copied" for name, users in tools.items()]
+    # Name the constraints that the views write from each mode's SDC
+    notes = [f"{mode['name']}: " + " ".join(f"sdc/pbc_top_{mode['name']}_{corner}.sdc" for corner in corners)
+             + f", from {mode['sdc'][0]}" for mode in modes]
+    notes.append("Each file holds its corner's clock arrivals in its port delays, so read the one of the corner you time.")
 
     # Copy the sign-off reports and summarize them
     copy(arguments.report, os.path.join(arguments.out, "signoff", "report.json"))
