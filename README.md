@@ -188,16 +188,26 @@ model), `make synth-units` (cell count of each unit), `make timing-place`
 stage's database), `make grid-trial` (the static drop of a trial grid on a
 database with a sign-off run's power, an estimate for sizing the grid) and
 `make clock-breakdown` (the clk insertion split by segment at each corner).
+`make breakdown` takes a final database apart: the hold buffers by the class
+of endpoint whose hold they fix, with the buffers on each scan link, and
+sign-off's power by group, unit, clock level and macro, each total held to
+the sign-off report (`make test-breakdown` shows both scripts failing on
+bad inputs). `make hold-estimate` times every endpoint of a database on the
+flow's placement estimate and on its extracted parasitics, at FF and SS, and
+summarizes the gap, from which the clock stage's hold margin is set.
 
 `make views` writes the block's hand-off views of the final database into
 `build/views/`: the GDS, an abstract LEF, a Liberty model at SS, TT and FF,
-the logical netlist and the one with supplies, the sign-off SPEF and SDC, the
+the logical netlist and the one with supplies, the sign-off SPEF, constraints
+for each mode and corner that stand on their own, the
 pin file, the block's earliest and latest arrival at each output at each
 corner, and the sign-off reports with a summary. It then checks the
 abstract, the models and the netlists against the database, the pin file and
-the port budgets, and sets each model's clock-to-output beside the block's
-own earliest and latest output arrivals; `make test-views` shows each check failing on a broken
-view. `VIEWS_ODB`, `VIEWS_GDS`, `VIEWS_SPEF_DIR`, `VIEWS_REPORT`,
+the port budgets, sets each model's clock-to-output beside the block's
+own earliest and latest output arrivals, and reads each constraints file in
+a plain OpenSTA session, where it must time every port as the flow's own
+constraints do on the database; `make test-views` shows each check failing
+on a broken view. `VIEWS_ODB`, `VIEWS_GDS`, `VIEWS_SPEF_DIR`, `VIEWS_REPORT`,
 `VIEWS_TIMING_DIR` and `VIEWS_OUT` name other inputs, which must be the ones
 a sign-off run judged. The models carry no derates, since
 `write_timing_model` sets them aside.
