@@ -292,12 +292,13 @@ block's own figures of run r11, routed and extracted:
    Earliest to latest sink, timing model (ps)      236-295   190-250   160-229
    Latest sink, with the SDC's derates (ps)        323.2     271.2     246.6
    Skew over flops and SRAM pins (ps)              50.0      60.9      70.9
-   Mean arrival at the port registers (ps)         274.8     223.5     197.3
+   Mean arrival over the registers (ps)            274.8     223.5     197.3
    ==============================================  ========  ========  ========
 
-The port budgets count from the mean arrival at the port registers, so
-balance your launching and capturing registers to that figure. The skew
-over the 701 port registers on ``clk`` is 15.1 ps at SS (sign-off). The
+The port budgets count from the mean clock arrival over the block's
+registers, so balance your launching and capturing registers to that
+figure. The 701 port registers on ``clk`` lie within 15.1 ps of it at SS
+(sign-off). The
 first two rows are ``make views`` and ``make measure``; the last two are
 sign-off's. ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``, so
 you need no phase relation between the two.

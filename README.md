@@ -77,7 +77,7 @@ gatesim, rtl, ir, macros, exceptions, constrained, clocks, sdc, routing,
 drc, goals and record (28 checks), and fails mutants: SIGNOFF FAIL. Setup
 is +4.2 ps at SS, hold +5.5 ps at FF, the worst slew 255.8 ps at SS, the
 drop 1.62% on VDD and 1.32% on VSS, clock slew 39.6 ps, sign-off's clock
-skew 53.2 ps and the mean clk arrival at the port registers 274.8 ps at
+skew 53.2 ps and the mean clk arrival over the registers 274.8 ps at
 SS. These equal run r10's, whose whole run wrote `runs/signoff.csv`, and
 the record check found all 18 recorded figures unchanged.
 
