@@ -130,9 +130,13 @@ fixes are part of Specification and Interface.
        TT and FF, since from r07 the taps aim at 15 ps at SS to keep the
        skew the flops' own, so hold repair covers the SRAM inputs instead of
        delay cells: 1,165 hold buffers, 0.67% of the cell area, of 14,353 in
-       all (8.30%, r11 breakdown). Release 1.1 keeps the 15 ps offset and
-       puts each SRAM clock behind a gate of its own, whose delay lies
-       inside the tap's target (run r12).
+       all (8.30%, r11 breakdown). For 1.1 each SRAM clock sits behind a
+       gate of its own, whose delay lies inside the tap's target, and the
+       taps aim 8 ps ahead at SS, since the gates gain on the tree towards
+       FF. Run r12, clock stage estimate: SRAM pins 3.8 ps ahead at SS and
+       24.4 at FF, skew 69.7 ps at FF; final database: hold met at every
+       SRAM input (sign-off slack) with 1,738 hold buffers there, 1.06% of
+       the cell area.
    * - R12
      - Ring ports have no time left in scan shift
      - With ``ring_clk`` at 5 ns in ``shift`` and a 5 ns budget each way,
@@ -265,8 +269,8 @@ findings are T1 to T6.
      - The gate is an ICG cell instance, and the simulators use models made
        from its Liberty, a level latch and a continuous AND.
      - The bench passes on the RTL with the gates (sign-off bench, 14 of 14),
-       and the gate-level runs from three random starts and all ones in the
-       release run
+       and ``gatesim`` passes on the synthesized and final netlists of run
+       r12 from three random starts and all ones
    * - T2
      - The re-stitch could overwrite the clock script's variables
      - The re-stitch runs in the clock script's scope, where ``groups`` and
@@ -275,7 +279,7 @@ findings are T1 to T6.
      - Moderate
      - The re-stitch uses names of its own (``scan_chains``,
        ``clock_groups``), and the clock script reads neither name after it.
-     - Clock stage of run r12
+     - Clock stage of run r12, which ran through and built the taps
    * - T3
      - The clock stage might not load the scan procedures
      - The re-stitch calls the scan procedures. If the clock stage did not
@@ -294,7 +298,7 @@ findings are T1 to T6.
      - Moderate
      - A scan output's tie is removed only when the port is its one load.
        The floorplan stage already gives each tied pin a tie of its own.
-     - ``structure`` and ``equiv`` in the release run's sign-off
+     - ``structure`` and ``equiv`` pass in run r12's sign-off
    * - T5
      - The reordered chain is not kept where the stitching reads it
      - The synchronizer rule returns the reordered chain, which is stitched
@@ -303,7 +307,8 @@ findings are T1 to T6.
      - Minor
      - Nothing reads the stored order after stitching. The chains are traced
        from the netlist wherever they are checked.
-     - ``make scan-sim`` on the final netlist of the release run
+     - ``make scan-sim`` on a final netlist with the re-stitched chains, not
+       yet run (run r12 stopped before it)
    * - T6
      - Specification did not describe the SRAM gates or the 15 ps offset
      - Specification described the SRAM taps as buffer chains to the pins,

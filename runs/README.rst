@@ -135,3 +135,15 @@ r03, which gives it at FF.
      - 0 after 5 passes; ECO 0 after 4
      - 12,605; 14,353 hold buffers, 8.30% of cell area
      - `r11_release.rst <r11_release.rst>`_
+   * - r12
+     - 49871c9, 8723851, f460cc7
+     - release 1.1 candidate: ``make signoff`` from a clean checkout with the
+       SRAM clock gates and the chains stitched by clock group; sign-off
+       stopped early, electrical failed on slew at 16 pins
+     - +15.1 at SS (flow, extracted); met at every corner (sign-off slack)
+     - 0.0
+     - +2.3 at FF (flow, extracted)
+     - 0
+     - 0 after 5 passes; ECO 0 after 4
+     - 11,943; 5,053 hold buffers, 3.08% of cell area
+     - `r12_candidate.rst <r12_candidate.rst>`_

@@ -21,6 +21,21 @@ clock, drop, drc, lvs, the project's own scripts and the hand-off views'
 checks pass on the database that `make signoff` builds. The RTL is frozen
 (see below).
 
+Release 1.1, which recovers the area and power that hold repair and the
+clock network take, is not made yet. Its changes are in: each SRAM clock
+pin behind a clock gate on its macro's enable, the scan chains stitched
+again by clock group after the tree, and a hold margin set from the measured
+gap between the flow's estimate and extraction. Its candidate run, r12
+([runs/r12_candidate.rst](runs/r12_candidate.rst)), built from a clean
+checkout, met the 1.1 targets of 3.08% hold buffers (4% at most), 11,943 um2
+of cells (12,100) and 121.4 mW (140), with a drop of 0.96% and 0.78%, and
+sign-off slack met at every corner and mode. Its sign-off failed electrical
+on slew at up to 16 scan-enable pins of one clock gate's copies (358.6 ps
+against 320 ps), which the ECO stage repaired on its estimate only, and
+stopped before drc, routing, clocks and the own checks reported. The
+breakdown of release 1.0 that led to these changes is
+[runs/r11_breakdown.rst](runs/r11_breakdown.rst).
+
 ## Release 1.0
 
 | | |
@@ -83,8 +98,11 @@ the record check found all 18 recorded figures unchanged.
 
 ## RTL freeze
 
-The RTL is frozen at commit e56d38d. The runs of the first full pass called
-for no RTL change: their misses are in the clock structure and the flow. The
+The RTL was frozen at commit e56d38d. The runs of the first full pass called
+for no RTL change: their misses are in the clock structure and the flow.
+Release 1.1 changes it once, at commit 5c7c1e3, to put each SRAM clock
+behind a gate on its macro's enable, with its reason from the breakdown of
+release 1.0 and the review findings T1 to T6. The
 outline is computed from the frozen netlist, 10,919 um2 of cells and
 19,507 um2 of macros at 54% of the core, as a 2:1 rectangle with its long
 side south, and is fixed in `flow/pbc_top/config.mk` (`PBC_DIE_WIDTH`):
@@ -112,10 +130,13 @@ or a failing test.
   hides) and the read enable of the second index register file held on
   (the packer masks the read data with the delayed read enable). Draws with
   `--seed 1` and `--seed 2` catch 27 and 28 of 30.
-- The ECO stage repairs setup with a margin of 10 ps over the placement
-  estimate of the nets it changes. In r10, and again in r11, the estimate
-  was 9.6 ps kinder than the routed wire, so the margin held by 0.4 ps
-  only.
+- The ECO stage repairs setup with a margin of 15 ps over the placement
+  estimate of the nets it changes (10 ps in release 1.0, where the estimate
+  was 9.6 ps kinder than the routed wire). In r12 the estimate was 7.3 ps
+  kinder, so the margin held by 7.7 ps. Its slew repair is judged on the
+  same estimate, and in r12 one scan-enable net read 358.6 ps once routed
+  against 255 ps on the estimate: the ECO must extract again after routing
+  and repair what remains before release 1.1.
 - Detailed routing takes 97 to 105 minutes at 8 threads, and the ECO
   stage's routing two whole-die passes of about 30 minutes each for about
   100 changed nets; a clean `make signoff` took about 6 hours in r11.
