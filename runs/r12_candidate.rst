@@ -175,7 +175,7 @@ Sign-off
 
 ``make signoff`` reached its sign-off step at 05:16. The run was stopped
 before that step finished and before the own checks and views ran, since a
-new ECO stage and release run no longer fitted in the working session. The
+new ECO stage and a release run could not finish in the time left. The
 checks that had reported by then, on the final database:
 
 * pass: lock, size, placement, structure, bench, design, grid, coverage,
