@@ -70,18 +70,24 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
 
 # Timing ECO on the routed database (flow/pbc_top/eco.tcl): repairs what routing left against extracted
-# parasitics at every corner, places only the new cells and routes the changed nets again. It reads the
-# router's own result with fill (5_3_fillcell.odb), so that it can run again on the same input, and copies its
-# result to 5_route.odb, which the final stage reads; the ECO's own result is dated after that copy.
+# parasitics at every corner, places only the new cells and routes the changed nets again, then extracts the
+# result; a second round repairs again only where that extraction still breaks a limit. It reads the router's
+# own result with fill (5_3_fillcell.odb), so that it can run again on the same input, and copies its result
+# to 5_route.odb, which the final stage reads; the ECO's own result is dated after that copy.
 eco: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
-	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_1.odb $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_1.spef \
+		$(RESULTS)/5_4_eco_after.spef
 	$(ORFS) PBC_EXTRACT_IN=5_3_fillcell.odb PBC_EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef \
 		RUN_SCRIPT=flow/pbc_top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	test -f $(RESULTS)/5_4_eco_before.spef
-	$(ORFS) PBC_ECO_IN=5_3_fillcell.odb PBC_ECO_SPEF=$(RESULTS)/5_4_eco_before.spef PBC_ECO_OUT=5_4_eco.odb \
-		RUN_SCRIPT=flow/pbc_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) PBC_ECO_ROUND=1 PBC_ECO_IN=5_3_fillcell.odb PBC_ECO_SPEF=$(RESULTS)/5_4_eco_before.spef \
+		PBC_ECO_OUT=5_4_eco_1.odb PBC_ECO_SPEF_OUT=5_4_eco_1 RUN_SCRIPT=flow/pbc_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(RESULTS)/5_4_eco_1.odb -a -f $(RESULTS)/5_4_eco_1.spef
+	$(ORFS) PBC_ECO_ROUND=2 PBC_ECO_IN=5_4_eco_1.odb PBC_ECO_SPEF=$(RESULTS)/5_4_eco_1.spef \
+		PBC_ECO_OUT=5_4_eco.odb PBC_ECO_SPEF_OUT=5_4_eco_after RUN_SCRIPT=flow/pbc_top/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_2 run
+	test -f $(RESULTS)/5_4_eco.odb -a -f $(RESULTS)/5_4_eco_after.spef
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $(RESULTS)/5_4_eco.odb
 

@@ -1,13 +1,17 @@
 # Timing ECO on the routed database
 #
-# Run by 'make eco' through the flow's run target, after detailed routing and filler placement. Reads the
-# routed database and its extracted parasitics for each corner, repairs what is left of slew, capacitance,
-# setup and hold, places only the new and resized cells, destroys the wires of every net whose pins changed,
-# and routes those nets again, globally and in detail.
-# Writes 5_4_eco.odb, which make then copies to 5_route.odb for the final stage.
+# Run by 'make eco' through the flow's run target, after detailed routing and filler placement, in two rounds,
+# each in a session of its own. A round reads a routed database and its extracted parasitics for each corner,
+# repairs what is left of slew, capacitance, setup and hold, places only the new and resized cells, destroys
+# the wires of every net whose pins changed, routes those nets again, globally and in detail, and extracts the
+# result. The second round reads the first round's result and its extraction, and repairs only if that
+# extraction still breaks a limit (slew, capacitance, or a setup or hold miss); otherwise it writes the
+# database unchanged. In r12 the one round repaired a scan-enable net on its estimate to 255 ps, and the
+# routed net came out at 358.6 ps against the 320 ps limit, which nothing looked at again before sign-off.
 #
-# Environment: PBC_ECO_IN (the routed database, in the results folder), PBC_ECO_SPEF (its parasitics,
-# extracted in a session of their own by extract.tcl), PBC_ECO_OUT.
+# Environment: PBC_ECO_ROUND (1 or 2), PBC_ECO_IN (the routed database, in the results folder), PBC_ECO_SPEF
+# (its parasitics, extracted in a session of their own by extract.tcl or by the round before), PBC_ECO_OUT
+# (the database written) and PBC_ECO_SPEF_OUT (the name of the extraction of the result, without .spef).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PBC_ECO_IN) 5_route.sdc
@@ -17,6 +21,15 @@ set block [ord::get_db_block]
 # r09 the ECO stage ran without it, and its repair put 13 HB1xp67 and 21 HB4xp67 cells, which the list bars,
 # into the block: a HB1xp67 slew buffer took 102 ps on the one path that then missed setup.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Wire estimate for the nets that the repair changes. The platform's signal estimate is kind on long nets: on
+# r12's routed database before its ECO, at the 2,417 input pins whose extracted slew at SS exceeded 200 ps,
+# extraction read 1.35 times the estimate's slew at the median and 1.74 times at the 90th percentile (1.18 and
+# 1.54 with M2's resistance and capacitance, the most resistive routing layer), and the scan-enable net that
+# r12's ECO left at 358.6 ps read 227 ps on the platform's estimate and 328 ps on M2's against 342 ps extracted
+# (scripts/slew_estimate.tcl). So a changed net is estimated on M2 here, which also makes its setup estimate
+# the more careful one. Nets that are not changed keep their extracted parasitics.
+set_wire_rc -signal -layer M2
 
 # Constraints against the built tree, as in the clock stage
 set ::clock_tree_built 1
@@ -94,64 +107,111 @@ proc net_signatures {} {
   return $signatures
 }
 
-remove_fillers
-set before [net_signatures]
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
+# What the parasitics in force still break: slew and capacitance limits, and setup or hold slack under zero
+proc limit_breaches {} {
+  set breaches {}
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$slew > 0} {
+    lappend breaches "$slew slew limits"
   }
-}
-
-global_route -start_incremental
-repair_design_helper
-# The hold margin here is smaller than the earlier stages' (backend.mk), since the wires are extracted. Setup
-# gets a margin of its own here: a changed net is timed on its placement estimate until it is routed again,
-# and in r10 and r11 that estimate was 9.6 ps kinder than the routed net on the worst repaired path. 15 ps
-# leaves 5 ps over that error.
-set ::env(HOLD_SLACK_MARGIN) 5
-set ::env(SETUP_SLACK_MARGIN) 15
-repair_timing_helper
-puts "ECO: after repair, changed nets on their placement estimate"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout
-# Only new and resized cells move
-foreach inst $fixed {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-
-# Destroy the wires of every changed net, and route them again
-set after [net_signatures]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$capacitance > 0} {
+    lappend breaches "$capacitance capacitance limits"
   }
-  incr changed
-}
-puts "ECO: $changed nets changed"
-global_route -end_incremental
-if {$changed > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-}
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
+  if {$setup < 0} {
+    lappend breaches [format "setup slack %.1f ps" $setup]
+  }
+  if {$hold < 0} {
+    lappend breaches [format "hold slack %.1f ps" $hold]
+  }
+  return $breaches
 }
 
-# Filler cells and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+set round $::env(PBC_ECO_ROUND)
+set breaches [limit_breaches]
+if {$round == 1} {
+  set repair 1
+} elseif {[llength $breaches] == 0} {
+  puts "ECO round $round: the extracted database breaks no limit, and is written unchanged"
+  set repair 0
+} else {
+  puts "ECO round $round: the extracted database breaks [join $breaches {, }]"
+  set repair 1
+}
+
+if {$repair} {
+  remove_fillers
+  set before [net_signatures]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend fixed $inst
+    }
+  }
+
+  global_route -start_incremental
+  repair_design_helper
+  # The hold margin here is smaller than the earlier stages' (backend.mk), since the wires are extracted. Setup
+  # gets a margin of its own here: a changed net is timed on its placement estimate until it is routed again,
+  # and in r10 and r11 that estimate was 9.6 ps kinder than the routed net on the worst repaired path. 15 ps
+  # leaves 5 ps over that error.
+  set ::env(HOLD_SLACK_MARGIN) 5
+  set ::env(SETUP_SLACK_MARGIN) 15
+  repair_timing_helper
+  puts "ECO: after repair, changed nets on their placement estimate"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout
+  # Only new and resized cells move
+  foreach inst $fixed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Destroy the wires of every changed net, and route them again
+  set after [net_signatures]
+  set changed 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  puts "ECO: $changed nets changed"
+  global_route -end_incremental
+  if {$changed > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/5_4_eco_${round}_maze.log \
+      -droute_end_iter 64 -verbose 1
+  }
+  if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+  }
+
+  # Filler cells and supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(PBC_ECO_OUT)
-extract_written 5_4_eco_after
-report_corners after
+if {$repair} {
+  extract_written $::env(PBC_ECO_SPEF_OUT)
+  report_corners after
+} else {
+  file copy -force $::env(PBC_ECO_SPEF) $::env(RESULTS_DIR)/$::env(PBC_ECO_SPEF_OUT).spef
+}
+set breaches [limit_breaches]
+if {[llength $breaches] > 0} {
+  puts "ECO round $round: the result still breaks [join $breaches {, }]"
+} else {
+  puts "ECO round $round: the result breaks no limit"
+}
