@@ -184,6 +184,19 @@ hold-estimate:
 		grep '^hold_estimate:' $(ESTIMATE_OUT)/$$corner.log; \
 	done
 
+# Slew of every signal input pin at SS on extracted parasitics and on the platform's and M2's wire estimates,
+# summarized by the ratio of extracted to estimated slew (scripts/slew_estimate.tcl). By default it reads the
+# routed database before the ECO and the extraction that the ECO reads.
+SLEW_ODB ?= $(RESULTS)/5_3_fillcell.odb
+SLEW_SPEF ?= $(RESULTS)/5_4_eco_before.spef
+SLEW_OUT ?= build/slew_estimate
+.PHONY: slew-estimate
+slew-estimate:
+	mkdir -p $(SLEW_OUT)
+	SLEW_ODB=$(SLEW_ODB) SLEW_SPEF=$(SLEW_SPEF) SLEW_OUT=$(SLEW_OUT)/slews.tsv \
+		$(OPENROAD) scripts/slew_estimate.tcl > $(SLEW_OUT)/slew_estimate.log || { tail -n 5 $(SLEW_OUT)/slew_estimate.log; exit 1; }
+	grep '^slew_estimate:' $(SLEW_OUT)/slew_estimate.log
+
 # Picture of a stage's database
 image-%: $(RESULTS)/%.odb
 	mkdir -p build/flow_pics
