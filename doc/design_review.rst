@@ -307,8 +307,9 @@ findings are T1 to T6.
      - Minor
      - Nothing reads the stored order after stitching. The chains are traced
        from the netlist wherever they are checked.
-     - ``make scan-sim`` on a final netlist with the re-stitched chains, not
-       yet run (run r12 stopped before it)
+     - ``make scan-sim`` on run r13's final netlist with the re-stitched
+       chains: the eight chains shift as traced from the netlist, and
+       ``test-scan-sim`` fails on both broken chains
    * - T6
      - Specification did not describe the SRAM gates or the 15 ps offset
      - Specification described the SRAM taps as buffer chains to the pins,

@@ -147,3 +147,16 @@ r03, which gives it at FF.
      - 0 after 5 passes; ECO 0 after 4
      - 11,943; 5,053 hold buffers, 3.08% of cell area
      - `r12_candidate.rst <r12_candidate.rst>`_
+   * - r13
+     - 0247dbf on r12's folder; 420a7a8 for the record
+     - second release 1.1 candidate: ``make signoff`` on r12's build folder
+       with the two-round ECO, which reran the ECO and final stages;
+       ``--record`` and ``--release`` runs. Slew met; ``make measure`` fails
+       clk insertion at SS (356.5 ps) and skew (83.5 to 88.4 ps)
+     - +15.0 at SS (sign-off)
+     - 0.0
+     - +2.3 at FF (sign-off)
+     - 0
+     - 0 after 5 passes (r12); ECO 0 after 6
+     - 11,944; 5,053 hold buffers, 3.08% of cell area
+     - `r13_candidate.rst <r13_candidate.rst>`_

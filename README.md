@@ -24,17 +24,23 @@ checks pass on the database that `make signoff` builds. The RTL is frozen
 Release 1.1, which recovers the area and power that hold repair and the
 clock network take, is not made yet. Its changes are in: each SRAM clock
 pin behind a clock gate on its macro's enable, the scan chains stitched
-again by clock group after the tree, and a hold margin set from the measured
-gap between the flow's estimate and extraction. Its candidate run, r12
-([runs/r12_candidate.rst](runs/r12_candidate.rst)), built from a clean
-checkout, met the 1.1 targets of 3.08% hold buffers (4% at most), 11,943 um2
-of cells (12,100) and 121.4 mW (140), with a drop of 0.96% and 0.78%, and
-sign-off slack met at every corner and mode. Its sign-off failed electrical
-on slew at up to 16 scan-enable pins of one clock gate's copies (358.6 ps
-against 320 ps), which the ECO stage repaired on its estimate only, and
-stopped before drc, routing, clocks and the own checks reported. The
-breakdown of release 1.0 that led to these changes is
-[runs/r11_breakdown.rst](runs/r11_breakdown.rst).
+again by clock group after the tree, a hold margin set from the measured
+gap between the flow's estimate and extraction, and an ECO stage in two
+rounds whose second repairs whatever the first round's extraction still
+breaks. Its second candidate, run r13
+([runs/r13_candidate.rst](runs/r13_candidate.rst)), meets the 1.1 targets
+of 3.08% hold buffers (4% at most), 11,944 um2 of cells (12,100) and
+121.4 mW (140), with a drop of 0.96% and 0.78%, setup +15.0 ps and hold
++2.3 ps, and an ECO margin 14.5 ps over its estimate error (5). Every
+sign-off check of its database passes but mutants, the pending row, as in
+1.0. But its clock tree misses two of release 1.0's targets: `make
+measure` gives 356.5 ps of clk insertion at SS (350 at most) and 83.5 to
+88.4 ps of skew over flops and SRAM pins (80), from one late branch of
+the tree builder's tree to the range tracker. The next step is the clock
+stage. The breakdown of release 1.0 that led to these changes is
+[runs/r11_breakdown.rst](runs/r11_breakdown.rst), and the first candidate,
+whose ECO left a slew miss, is [runs/r12_candidate.rst](runs/r12_candidate.rst).
+`runs/signoff.csv` now holds r13's figures, from its `signoff run --record`.
 
 ## Release 1.0
 
@@ -130,16 +136,22 @@ or a failing test.
   hides) and the read enable of the second index register file held on
   (the packer masks the read data with the delayed read enable). Draws with
   `--seed 1` and `--seed 2` catch 27 and 28 of 30.
-- The ECO stage repairs setup with a margin of 15 ps over the placement
-  estimate of the nets it changes (10 ps in release 1.0, where the estimate
-  was 9.6 ps kinder than the routed wire). In r12 the estimate was 7.3 ps
-  kinder, so the margin held by 7.7 ps. Its slew repair is judged on the
-  same estimate, and in r12 one scan-enable net read 358.6 ps once routed
-  against 255 ps on the estimate: the ECO must extract again after routing
-  and repair what remains before release 1.1.
-- Detailed routing takes 97 to 105 minutes at 8 threads, and the ECO
-  stage's routing two whole-die passes of about 30 minutes each for about
-  100 changed nets; a clean `make signoff` took about 6 hours in r11.
+- Release 1.1's clock tree: in r13 the tree builder hangs the range
+  tracker's gates from a leaf 93 um from its driver, with 25 loads over
+  80 um, 125 ps below its level-2 buffer, and the latest register arrives
+  at 356.5 ps at SS. The clock stage's own estimate already read 352.6 ps
+  and 65.6 to 69.7 ps of skew, and the stage has no bar of its own on
+  either. Extraction moved the earliest flop 19 ps earlier at SS.
+- The ECO stage estimates the nets it changes on M2's resistance and
+  capacitance, since the platform's average read 1.35 times kind on slews
+  over 200 ps (`make slew-estimate` on r12), and its second round repairs
+  only what the first round's extraction still breaks. In r13 the first
+  round left nothing, and the scan-enable net that failed in r12 (358.6 ps)
+  read 266.4 ps.
+- Detailed routing takes 97 to 112 minutes at 8 threads, and the ECO
+  stage's first round 85 to 88, most of it two whole-die routing passes for
+  about 200 changed nets; a clean `make signoff` takes about 6 hours, and
+  the sign-off runs after it about an hour and a half.
 - The hand-off views' timing models carry no derates and one
   clock-to-output arc a port, from the latest path. In r11 they show hold
   at the vertex inputs kinder than sign-off (+28.8 against +10.2 ps at FF)
@@ -216,6 +228,9 @@ the sign-off report (`make test-breakdown` shows both scripts failing on
 bad inputs). `make hold-estimate` times every endpoint of a database on the
 flow's placement estimate and on its extracted parasitics, at FF and SS, and
 summarizes the gap, from which the clock stage's hold margin is set.
+`make slew-estimate` sets the slew of every signal input pin at SS on a
+routed database's extraction beside two placement estimates (the
+platform's and M2's), from which the ECO stage's wire estimate is chosen.
 
 `make views` writes the block's hand-off views of the final database into
 `build/views/`: the GDS, an abstract LEF, a Liberty model at SS, TT and FF,
