@@ -247,12 +247,29 @@ needs, at the clock stage, judged on its estimate with the gap to
 extraction that this run measured (about 4 ps later at the latest flop and
 19 ps earlier at the earliest, at SS):
 
-* the late branch to the range tracker shortened or driven harder: its
-  leaf arrives 125 ps after the level-2 buffer, through about 160 um of
-  wire (Manhattan, buffer to buffer) and a leaf whose 25 loads span 80 um;
+* the late branch to the range tracker shortened: its leaf arrives 125 ps
+  after the level-2 buffer, through about 160 um of wire (Manhattan,
+  buffer to buffer), and halving the leaf's load does not help (below);
 * the early end padded toward the mean, the SRAM taps among it;
 * a stop in the clock stage when its estimate leaves less than that gap to
   either target.
+
+A trial at the clock stage
+--------------------------
+
+One fix was tried on the clock stage alone, from r12's placed database at 8
+threads: after the tree, each leaf buffer later than the 90th percentile of
+the leaves at SS whose group drivers spread over more than 40 um had its
+drivers halved by location, with a second buffer of its master on its input
+net for the far half, each buffer at its half's centre. Only
+``clkbuf_leaf_10_clk_trunk`` qualified (24 drivers over 79.2 um, 345.9 ps
+against a reference of 320.3 ps), and it was split 12 and 12. The latest
+leaf unit then read 346.4 ps on the stage's estimate, against 345.9 ps
+without the split, and 343.3 ps after the first padding round, against
+342.8 ps: no gain. The half load saves nothing while both halves hang from
+the same 93 um of wire below the long-wire buffer, so the lateness lies in
+the branch above the leaf, not in the leaf. The stage was stopped there and
+the change was not kept.
 
 What failed or went unchecked
 -----------------------------

@@ -141,7 +141,9 @@ or a failing test.
   80 um, 125 ps below its level-2 buffer, and the latest register arrives
   at 356.5 ps at SS. The clock stage's own estimate already read 352.6 ps
   and 65.6 to 69.7 ps of skew, and the stage has no bar of its own on
-  either. Extraction moved the earliest flop 19 ps earlier at SS.
+  either. Extraction moved the earliest flop 19 ps earlier at SS. Halving
+  that leaf's load, tried on the clock stage alone, gained nothing (record
+  r13): the lateness lies in the 93 um of wire above the leaf.
 - The ECO stage estimates the nets it changes on M2's resistance and
   capacitance, since the platform's average read 1.35 times kind on slews
   over 200 ps (`make slew-estimate` on r12), and its second round repairs
