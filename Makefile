@@ -169,6 +169,19 @@ clock-breakdown:
 		$(OPENROAD) scripts/clock_breakdown.tcl || exit 1; \
 	done
 
+# Clock arrival of clk by leaf buffer at one corner, the clock stage's placement estimate against the extraction
+# in LEAVES_SPEF_DIR (scripts/clock_leaves.tcl)
+LEAVES_ODB ?= $(RESULTS)/6_final.odb
+LEAVES_SPEF_DIR ?= build/signoff/pbc_top/parasitics
+LEAVES_CORNER ?= SS
+.PHONY: clock-leaves
+clock-leaves:
+	mkdir -p $(MEASURE)
+	rm -f $(MEASURE)/clock_leaves_$(LEAVES_CORNER).txt
+	MEASURE_ODB=$(LEAVES_ODB) MEASURE_CORNER=$(LEAVES_CORNER) MEASURE_SPEF=$(LEAVES_SPEF_DIR)/$(LEAVES_CORNER).spef \
+		MEASURE_OUT=$(MEASURE)/clock_leaves_$(LEAVES_CORNER).txt $(OPENROAD) scripts/clock_leaves.tcl
+	grep -q "gap of leaf means" $(MEASURE)/clock_leaves_$(LEAVES_CORNER).txt
+
 # Hold slack of every endpoint of a database on the flow's placement estimate and on extracted parasitics, at
 # the fast and the slow corner, with the gap between them summarized (scripts/hold_estimate.tcl)
 ESTIMATE_ODB ?= $(RESULTS)/6_final.odb
