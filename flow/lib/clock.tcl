@@ -380,3 +380,196 @@ proc balance_units {units label master percentile share rounds {stage 20.0}} {
   return $added
 }
 set ::pbc_clock_pads 0
+
+# The clock inputs of the group drivers below a net of the tree, found through the tree's buffers. The tree
+# builder's dummy loads drive no net and end the search.
+proc driver_inputs_below {net prefix} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match ${prefix}_* [$inst getName]]} {
+      lappend found $iterm
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set found [concat $found [driver_inputs_below [$out getNet] $prefix]]
+  }
+  return $found
+}
+
+# Whether a point, in microns, lies on a macro or within a margin of one
+proc on_macro {x y margin} {
+  foreach macro [insts_of_master fake*] {
+    set box [$macro getBBox]
+    if {$x > [um [$box xMin]] - $margin && $x < [um [$box xMax]] + $margin &&
+        $y > [um [$box yMin]] - $margin && $y < [um [$box yMax]] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The long-wire buffers that the tree builder's net repair adds (named after the patterns) sit where the wire
+# reached its length limit, which need not suit the loads: in r12 one sat at the south-east corner of its
+# loads, 93 um below the leaf that fed the latest registers. Move each buffer on the tree of a net to the point,
+# on the line from where it stands to the centre of its loads' bounding box, that reaches the latest group
+# driver below its input net earliest, its siblings' included, at the worst loaded corner. Points on a macro
+# are skipped. Returns the number of buffers moved.
+proc place_long_wire_buffers {patterns tree_net prefix steps} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} continue
+    set in_net [[$inst findITerm A] getNet]
+    if {![string match *$tree_net* [$in_net getName]]} continue
+    set out_net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lassign [pins_centre [list $iterm]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [pins_centre [list [$inst findITerm Y]]] x0 y0
+    set pins [lmap iterm [driver_inputs_below $in_net $prefix] {
+      sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set best ""
+    for {set step 0} {$step <= $steps} {incr step} {
+      set f [expr {double($step) / $steps}]
+      set x [expr {$x0 + $f * ($cx - $x0)}]
+      set y [expr {$y0 + $f * ($cy - $y0)}]
+      if {$step > 0 && [on_macro $x $y 2.0]} continue
+      place_near $inst $x $y
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival_ps $pin}]]
+      puts [format "Clock: %s at (%.1f, %.1f): latest of %d group drivers below %s at %.1f ps" $name $x $y \
+        [llength $pins] [$in_net getName] $latest]
+      if {$best eq "" || $latest < [lindex $best 0] - 0.5} {
+        set best [list $latest $x $y $step]
+      }
+    }
+    lassign $best latest x y step
+    place_near $inst $x $y
+    if {$step > 0} {
+      incr moved
+    }
+    puts [format "Clock: %s placed at (%.1f, %.1f), %.0f%% of the way to its loads' centre (%.1f, %.1f)" $name $x $y \
+      [expr {100.0 * $step / $steps}] $cx $cy]
+  }
+  estimate_parasitics -placement
+  return $moved
+}
+
+# Register clock pins below each group driver of a clock, as a dict from the driver's name to its pins (sta),
+# through the driver's output net and the pads below it. Drivers that reach no register (the SRAM clock gates)
+# are left out.
+proc registers_by_driver {clock prefix} {
+  set block [ord::get_db_block]
+  set by {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    # Through the pads that pad_early_drivers put below a driver
+    while {[string match clk_eco_pad_* [$inst getName]]} {
+      set driver [net_driver [[$inst findITerm A] getNet]]
+      set inst [$driver getInst]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match ${prefix}_* [$inst getName]]} {
+      dict lappend by [$inst getName] $pin
+    }
+  }
+  return $by
+}
+
+# Late rising arrivals of a clock at the SRAM clock pins behind the SRAM wrappers' gates, in ps
+proc sram_clock_arrivals_ps {clock} {
+  set times {}
+  foreach macro [insts_of_master fake*] {
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} continue
+      lappend times [clock_arrival_ps [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  return $times
+}
+
+# Delay the registers of early group drivers, on the parasitics in force, with buffers between each such
+# driver and its registers, placed at the driver. The spread over the registers and SRAM clock pins of the
+# clock is brought within the given spread of the latest, as far as each driver's own latest register allows:
+# no driver is delayed past the latest arrival less the given room. The buffers are inserted by the resizer, so
+# that the nets they change are timed on the estimate in force until they are routed. In each round the delay
+# of a buffer follows the mean measured in the round before. Returns the number of buffers inserted.
+proc pad_early_drivers {clock prefix master spread room limit rounds {stage 15.0}} {
+  set block [ord::get_db_block]
+  set cell [lindex [get_lib_cells */$master] 0]
+  if {$cell eq ""} {
+    error "Clock: no cell $master"
+  }
+  set added 0
+  set last {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set by [registers_by_driver $clock $prefix]
+    set spans {}
+    set all {}
+    dict for {name pins} $by {
+      set times [lmap pin $pins {clock_arrival_ps $pin}]
+      dict set spans $name [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      lappend all {*}$times
+    }
+    set sram [sram_clock_arrivals_ps $clock]
+    set latest [tcl::mathfunc::max {*}$all {*}$sram]
+    set earliest [tcl::mathfunc::min {*}$all {*}$sram]
+    # The delay of a buffer follows the drivers padded in the round before
+    if {$last ne {}} {
+      set sum 0.0
+      foreach {name before count} $last {
+        set sum [expr {$sum + ([lindex [dict get $spans $name] 0] - $before) / $count}]
+      }
+      set stage [expr {max(5.0, $sum / ([llength $last] / 3))}]
+    }
+    set bound [expr {$latest - $spread}]
+    puts [format "Clock: %s drivers round %d, registers and SRAM pins %.1f to %.1f ps (%.1f ps), bound %.1f ps, stage %.1f ps" \
+      $clock $round $earliest $latest [expr {$latest - $earliest}] $bound $stage]
+    set last {}
+    dict for {name span} $spans {
+      lassign $span least most
+      if {$least >= $bound} continue
+      set count [expr {min($limit, int(ceil(($bound - $least) / $stage)))}]
+      while {$count > 0 && $most + $count * $stage > $latest - $room} {
+        incr count -1
+      }
+      if {$count == 0} continue
+      set inst [$block findInst $name]
+      lassign [pins_centre [list [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]]] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set index [incr ::pbc_clock_eco_pads]
+        insert_buffer -buffer_cell $cell -load_pins [dict get $by $name] -location [list $x $y] \
+          -buffer_name clk_eco_pad_$index -net_name clk_eco_pad_net_$index
+      }
+      lappend last $name $least $count
+      incr added $count
+    }
+    if {$last eq {}} break
+  }
+  return $added
+}
+set ::pbc_clock_eco_pads 0

@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
 }
 read_constraints
 
+# Move the long-wire buffers that the tree builder's net repair added towards their loads. In r12 the latest
+# registers hung from a leaf 93 um north of such a buffer, which stood at the south-east corner of its loads
+# (the r13 record). Placed 80% of the way to its loads' centre, the latest group driver below its input net
+# came 24 ps earlier on this stage's estimate (run r14), and the latest register 23 ps earlier.
+puts "Clock: [place_long_wire_buffers {max_length* wire*} clk_trunk clk_group 5] long-wire buffers moved towards their loads"
+
 # Pad the early branches of the tree, first at its leaf buffers and then at single group drivers, up to the
 # third quartile of the group drivers' arrivals. The tree builder left them 60 to 80 ps apart at SS with
 # placement parasitics (the record of run r07).
