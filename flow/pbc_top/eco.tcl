@@ -30,6 +30,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # (scripts/slew_estimate.tcl). So a changed net is estimated on M2 here, which also makes its setup estimate
 # the more careful one. Nets that are not changed keep their extracted parasitics.
 set_wire_rc -signal -layer M2
+# The clock pads that round 1 adds change clock nets, which are estimated on M5 as in the clock stage
+set_wire_rc -clock -layer M5
 
 # Constraints against the built tree, as in the clock stage
 set ::clock_tree_built 1
@@ -152,6 +154,19 @@ if {$repair} {
   }
 
   global_route -start_incremental
+
+  # Clock skew on the extraction. The clock stage balances the tree on its placement estimate, which on r13's
+  # routed database read the branches east of the trunk 14 to 38 ps later than extraction, leaf by leaf
+  # (scripts/clock_leaves.tcl), so that those registers came out the earliest and the skew over flops and SRAM
+  # pins reached 88.4 ps at SS against the 80 ps limit. Round 1 delays the registers of each group driver whose
+  # earliest register lies more than 70 ps below the latest register or SRAM pin, with up to two buffers at the
+  # driver, as long as its own latest register stays 3 ps below the latest; the new nets are estimated until
+  # they are routed below. Tried on r13's routed database and extraction, this took the spread at SS from 88.7
+  # to 70.0 ps with 203 buffers.
+  if {$round == 1} {
+    puts "ECO: [pad_early_drivers clk clk_group BUFx4f_ASAP7_75t_SL 70 3 2 2] clock pads below early group drivers"
+  }
+
   repair_design_helper
   # The hold margin here is smaller than the earlier stages' (backend.mk), since the wires are extracted. Setup
   # gets a margin of its own here: a changed net is timed on its placement estimate until it is routed again,
