@@ -145,6 +145,12 @@ if {$round == 1} {
 
 if {$repair} {
   remove_fillers
+  # Estimate and read the extraction again once the fillers are gone. In r14's second round, whose database the
+  # first round had written, the first repair stopped at once on EST-0104 (inconsistent parasitics state): edits
+  # made since the last estimate had left nets marked for estimation outside the resizer. The first round of
+  # r13 had read its database from detailed routing and repaired without this.
+  estimate_parasitics -placement
+  read_extracted $::env(PBC_ECO_SPEF)
   set before [net_signatures]
   set fixed {}
   foreach inst [$block getInsts] {
