@@ -160,3 +160,18 @@ r03, which gives it at FF.
      - 0 after 5 passes (r12); ECO 0 after 6
      - 11,944; 5,053 hold buffers, 3.08% of cell area
      - `r13_candidate.rst <r13_candidate.rst>`_
+   * - r14
+     - 923ef62 to placement, 78a8c70 on; ECO round 2 and the final stage by hand at 293f177
+     - third release 1.1 candidate: ``make signoff`` from a fresh clone into
+       an empty folder, long-wire buffers moved at the clock stage, clock
+       pads in the ECO; the ECO's second round failed on EST-0104 and ran
+       again after a fix. ``make measure`` on the ECO database: insertion met
+       (348.4 ps at SS), skew 73.9 / 81.9 / 90.6 ps at SS / TT / FF (misses
+       at TT and FF, from the SRAM pins); no sign-off run
+     - +16.6 at WC (flow, extracted)
+     - 0.0
+     - +5.1 at BC (flow, extracted)
+     - 0
+     - 0 after 7 passes; ECO 0 after 4 and 4
+     - 11,939; 5,405 hold buffers, 3.30% of cell area
+     - `r14_candidate.rst <r14_candidate.rst>`_

@@ -28,19 +28,28 @@ again by clock group after the tree, a hold margin set from the measured
 gap between the flow's estimate and extraction, and an ECO stage in two
 rounds whose second repairs whatever the first round's extraction still
 breaks. Its second candidate, run r13
-([runs/r13_candidate.rst](runs/r13_candidate.rst)), meets the 1.1 targets
+([runs/r13_candidate.rst](runs/r13_candidate.rst)), met the 1.1 targets
 of 3.08% hold buffers (4% at most), 11,944 um2 of cells (12,100) and
 121.4 mW (140), with a drop of 0.96% and 0.78%, setup +15.0 ps and hold
-+2.3 ps, and an ECO margin 14.5 ps over its estimate error (5). Every
-sign-off check of its database passes but mutants, the pending row, as in
-1.0. But its clock tree misses two of release 1.0's targets: `make
-measure` gives 356.5 ps of clk insertion at SS (350 at most) and 83.5 to
-88.4 ps of skew over flops and SRAM pins (80), from one late branch of
-the tree builder's tree to the range tracker. The next step is the clock
-stage. The breakdown of release 1.0 that led to these changes is
++2.3 ps, and an ECO margin 14.5 ps over its estimate error (5), and every
+sign-off check of its database passed but mutants, the pending row, as in
+1.0. But its clock tree missed two of release 1.0's targets: 356.5 ps of
+clk insertion at SS (350 at most) and 83.5 to 88.4 ps of skew over flops
+and SRAM pins (80). The third candidate, run r14
+([runs/r14_candidate.rst](runs/r14_candidate.rst)), moves the tree's
+long-wire buffers towards their loads at the clock stage, and pads early
+clock group drivers in the ECO stage's first round on the extraction.
+`make measure` on r14's ECO database meets clk insertion at every corner
+(348.4 ps at SS) and skew at SS (73.9 ps), with 3.30% hold buffers and
+11,939 um2 of cells, but misses skew at TT (81.9 ps) and FF (90.6 ps):
+the flops alone spread 69.6 to 73.6 ps, and the SRAM clock pins now come
+out up to 17 ps before the earliest flop. The ECO stage's second round
+stopped on a tool error in r14 and was run again by hand after a fix, and
+no sign-off run read that database.
+The breakdown of release 1.0 that led to these changes is
 [runs/r11_breakdown.rst](runs/r11_breakdown.rst), and the first candidate,
 whose ECO left a slew miss, is [runs/r12_candidate.rst](runs/r12_candidate.rst).
-`runs/signoff.csv` now holds r13's figures, from its `signoff run --record`.
+`runs/signoff.csv` holds r13's figures, from its `signoff run --record`.
 
 ## Release 1.0
 
@@ -136,23 +145,31 @@ or a failing test.
   hides) and the read enable of the second index register file held on
   (the packer masks the read data with the delayed read enable). Draws with
   `--seed 1` and `--seed 2` catch 27 and 28 of 30.
-- Release 1.1's clock tree: in r13 the tree builder hangs the range
-  tracker's gates from a leaf 93 um from its driver, with 25 loads over
-  80 um, 125 ps below its level-2 buffer, and the latest register arrives
-  at 356.5 ps at SS. The clock stage's own estimate already read 352.6 ps
-  and 65.6 to 69.7 ps of skew, and the stage has no bar of its own on
-  either. Extraction moved the earliest flop 19 ps earlier at SS. Halving
-  that leaf's load, tried on the clock stage alone, gained nothing (record
-  r13): the lateness lies in the 93 um of wire above the leaf.
+- Release 1.1's clock tree. In r13 the latest registers hung from a leaf
+  93 um north of a long-wire buffer that the tree builder's net repair had
+  left at the corner of its loads (356.5 ps at SS), and extraction read the
+  branches east of the trunk 14 to 38 ps earlier than the clock stage's
+  estimate (`make clock-leaves`), which widened the skew to 88.4 ps. Run
+  r14 moves those buffers (clock stage estimate: 329.3 ps and 41.6 ps at
+  SS) and pads the early drivers on the extraction in the ECO stage.
+  On r14's ECO database `make measure` gives insertion 348.4 / 291.9 /
+  265.0 ps and skew 73.9 / 81.9 / 90.6 ps at SS / TT / FF: skew misses at
+  TT and FF from the SRAM taps, which the ECO's pads, decided at SS on
+  register drivers only, do not delay, and insertion is 1.6 ps inside its
+  limit at SS. Attempts at the clock targets so far: halving the late leaf
+  (r13, no gain), pads to the 90th percentile (a trial at r14's clock
+  stage, later insertion, not kept), and r14's buffer moves with the ECO's
+  pads. The next is to bring the SRAM taps inside the flops' spread at
+  every corner.
 - The ECO stage estimates the nets it changes on M2's resistance and
   capacitance, since the platform's average read 1.35 times kind on slews
   over 200 ps (`make slew-estimate` on r12), and its second round repairs
   only what the first round's extraction still breaks. In r13 the first
   round left nothing, and the scan-enable net that failed in r12 (358.6 ps)
   read 266.4 ps.
-- Detailed routing takes 97 to 112 minutes at 8 threads, and the ECO
-  stage's first round 85 to 88, most of it two whole-die routing passes for
-  about 200 changed nets; a clean `make signoff` takes about 6 hours, and
+- Detailed routing takes 97 to 112 minutes at 8 threads, and each ECO
+  round that repairs 64 to 88, most of it whole-die routing passes for
+  20 to 200 changed nets; a clean `make signoff` takes about 6 hours, and
   the sign-off runs after it about an hour and a half.
 - The hand-off views' timing models carry no derates and one
   clock-to-output arc a port, from the latest path. In r11 they show hold
@@ -233,6 +250,10 @@ summarizes the gap, from which the clock stage's hold margin is set.
 `make slew-estimate` sets the slew of every signal input pin at SS on a
 routed database's extraction beside two placement estimates (the
 platform's and M2's), from which the ECO stage's wire estimate is chosen.
+`make clock-leaves` gives, for each leaf buffer of the clk tree, its place
+and the arrival at its input and over its flops at one corner, on the clock
+stage's placement estimate and on a sign-off extraction, with the gap
+between them; it fails on a missing extraction.
 
 `make views` writes the block's hand-off views of the final database into
 `build/views/`: the GDS, an abstract LEF, a Liberty model at SS, TT and FF,
