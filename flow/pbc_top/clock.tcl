@@ -54,14 +54,19 @@ set sample_offset [expr {$mean - [lindex [register_arrivals_ps clk $stride] 0]}]
 puts [format "Clock: every %dth register, offset %.1f ps from the whole mean" $stride $sample_offset]
 
 # Each SRAM group hangs from the spine through a tap: a chain of buffers from the spine, down its channel, to
-# a driver at the group's SRAM clock gates. The SRAM pins, behind their gates, are clocked 8 ps ahead of the
-# registers' mean at SS, so that at every corner they stay near the earliest registers and the skew over
-# flops and SRAM pins is about the flops' own. The taps gain on the tree towards FF, and the gates more than
-# the buffers: with the gates, 16 ps ahead at SS became 32 ps at FF, for 77 ps of skew there on the clock
-# stage's estimate (r12's first clock stage; r11 had 69 ps at that stage and 71 ps extracted). The plan's
-# 40 ps would have added more, and hold repair covers the SRAM inputs with delay cells instead. Chains are
-# lengthened or shortened a stage at a time until every tap arrives within 5 ps of that target.
-set early 8.0
+# a driver at the group's SRAM clock gates. The taps gain on the tree towards FF, and the gates more than the
+# buffers: the SRAM pins' arrival shrinks from SS to FF by a factor of about 0.64, the registers' by about
+# 0.73 to 0.76. In r14 the taps aimed 8 ps ahead of the registers' mean at SS on this stage's estimate; extracted,
+# the SRAM pins came 16.0, 28.3 and 37.8 ps ahead of the flops' mean at SS, TT and FF, and the earliest SRAM
+# pin 10.7 ps below the 80 ps window under the latest flop at FF (skew 90.6 ps) and 1.9 ps below it at TT,
+# with 6.1 ps to spare at SS. The taps therefore aim 20 ps behind the registers' mean at SS: 28 ps later,
+# about 18 ps later at FF, which puts the SRAM pins near the middle of the flops' spread at SS and about 7 ps
+# inside the window at FF on r14's figures. The SRAM inputs pay for it in hold: on r14's routed database 36
+# of their 3,552 timed pins had under 15 ps of hold slack at FF and 836 under 30 ps, which the stage's hold
+# repair below covers with delay cells; their setup is not at stake (least slack 113 ps into the SRAMs at
+# SS). The plan's 40 ps ahead would have widened the skew further. Chains are lengthened or shortened a stage
+# at a time until every tap arrives within 5 ps of that target.
+set early -20.0
 set tolerance 5.0
 set target [expr {$mean - $early}]
 
