@@ -511,6 +511,17 @@ proc sram_clock_arrivals_ps {clock} {
   return $times
 }
 
+# Earliest and latest late rising arrival of a clock over its register clock pins and the SRAM clock pins
+# behind the SRAM wrappers' gates, on the parasitics in force, in ps
+proc clock_spread_ps {clock} {
+  lassign [register_arrivals_ps $clock] mean least most
+  set sram [sram_clock_arrivals_ps $clock]
+  if {$sram eq {}} {
+    error "Clock: $clock reaches no SRAM clock pin"
+  }
+  return [list [tcl::mathfunc::min $least {*}$sram] [tcl::mathfunc::max $most {*}$sram]]
+}
+
 # Delay the registers of early group drivers, on the parasitics in force, with buffers between each such
 # driver and its registers, placed at the driver. The spread over the registers and SRAM clock pins of the
 # clock is brought within the given spread of the latest, as far as each driver's own latest register allows:

@@ -94,6 +94,12 @@ foreach a $extracted b $overlaid {
 }
 report_corners before
 
+# The clock's spread over registers and SRAM pins on the extraction read here. In round 2 this is round 1's
+# clock pads measured on their routed nets; round 1 itself only sees its pads on the estimate.
+lassign [clock_spread_ps clk] earliest latest
+puts [format "ECO round %d: clk registers and SRAM pins %.1f to %.1f ps extracted (%.1f ps)" \
+  $::env(PBC_ECO_ROUND) $earliest $latest [expr {$latest - $earliest}]]
+
 # Each net's pins and the placement of their cells, to find the nets that the repair changes
 proc net_signatures {} {
   set signatures {}
@@ -168,9 +174,11 @@ if {$repair} {
   # earliest register lies more than 70 ps below the latest register or SRAM pin, with up to two buffers at the
   # driver, as long as its own latest register stays 3 ps below the latest; the new nets are estimated until
   # they are routed below. Tried on r13's routed database and extraction, this took the spread at SS from 88.7
-  # to 70.0 ps with 203 buffers.
+  # to 70.0 ps with 203 buffers. The pads are decided in one pass: a second pass would judge them on the
+  # estimate of the nets they change, on which a padded gate copy, relieved of its registers, reads earlier
+  # (r14); round 2 reads them extracted above.
   if {$round == 1} {
-    puts "ECO: [pad_early_drivers clk clk_group BUFx4f_ASAP7_75t_SL 70 3 2 2] clock pads below early group drivers"
+    puts "ECO: [pad_early_drivers clk clk_group BUFx4f_ASAP7_75t_SL 70 3 2 1] clock pads below early group drivers"
   }
 
   repair_design_helper
