@@ -178,6 +178,22 @@ if {$repair} {
   # estimate of the nets they change, on which a padded gate copy, relieved of its registers, reads earlier
   # (r14); round 2 reads them extracted above.
   if {$round == 1} {
+    # The latest registers hang from clock gates whose 16 registers spread over up to 19 um: in r14 the three
+    # latest gates took 45 to 53 ps from their input to their latest register at SS, extracted, where a gate
+    # with 16 registers over 5 um took 40 ps and one with 8 took 33 ps, and the latest register stood 1.6 ps
+    # inside the 350 ps insertion limit. So each gate whose latest register lies above 335 ps on the
+    # extraction is split in two by location, the copy placed at its half's centre, before the pads are
+    # decided. The new nets are estimated, and the extraction is read again over that estimate; the copy's
+    # input pin, which the extraction of its input net lacks, sees no wire there until round 2. Tried with a
+    # bound of 340 ps on r14's routed database before its ECO (this round, stopped after the repair): two
+    # gates split, their four halves' latest registers all under 330 ps on the new nets' estimate, and the
+    # latest register of the block 339.6 ps, from 347.6.
+    set copies [split_clock_gates [late_clock_gates clk clk_group 335.0 4]]
+    puts "ECO: $copies late clock gates split"
+    if {$copies > 0} {
+      estimate_parasitics -placement
+      read_extracted $::env(PBC_ECO_SPEF)
+    }
     puts "ECO: [pad_early_drivers clk clk_group BUFx4f_ASAP7_75t_SL 70 3 2 1] clock pads below early group drivers"
   }
 
