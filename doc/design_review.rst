@@ -319,3 +319,116 @@ findings are T1 to T6.
      - Specification, Test and Clock and power, describe the gates, their
        enable timing and the offset as built.
      - This document
+
+SRAM tap target and gate splitting of release 1.1
+-------------------------------------------------
+
+Run r14 met clk insertion at every corner but missed skew at TT and FF,
+where the SRAM clock pins came out ahead of the earliest flop, and left the
+latest register 1.6 ps inside the insertion limit. Two changes answer it:
+the SRAM taps aim 20 ps behind the registers' mean at SS in place of 8 ps
+ahead, and the ECO's first round splits each clock gate whose latest
+register arrives after 335 ps at SS, extracted, in two by location. Both
+were reviewed before the run that builds them, against Specification and
+the change alone, by working cases through the change. The findings are
+U1 to U10.
+
+.. list-table:: Findings on the SRAM tap target and gate splitting
+   :header-rows: 1
+   :widths: 5 16 31 9 23 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Specification no longer described the SRAM clocks as built
+     - Clock and power gave the SRAM pins 15 ps ahead of the register mean
+       at SS, and SRAM paths and Hold at the SRAM inputs counted on a 40 ps
+       early clock.
+     - Moderate
+     - Clock and power, SRAM paths and Hold at the SRAM inputs describe the
+       late SRAM clock at SS and the early one at FF, and the write budget
+       without the early clock.
+     - This document and Specification
+   * - U2
+     - SRAM input hold at SS and TT was not assessed
+     - The macros' hold is the same at every corner, and the SRAM clock
+       moves about 28 ps later at SS and 22 ps at TT.
+     - Moderate
+     - None needed. On r14's routed database (one-off session, hold slack
+       at each of the 3,552 timed SRAM input pins, func), 3 pins have less
+       than 33 ps at SS and 34 less than 27 ps at TT, against 333 less than
+       23 ps at FF, so FF binds, where the flow repairs hold.
+     - Sign-off hold at every corner in func and shift on the run that
+       builds the change
+   * - U3
+     - Hold repair places its cells at each SRAM pin, not once on each write
+       register
+     - With about 18 ps less hold slack at FF, some hundreds of SRAM inputs
+       need delay cells, placed by the repair at the pins.
+     - Moderate
+     - Kept: the repair places them. Their count and area are measured
+       against the 4% target of release 1.1.
+     - ``make measure`` and ``make breakdown`` on the run's final database
+   * - U4
+     - The FF skew margin is thin and rests on the placement estimate
+     - Scaled from r14, the earliest SRAM pin lies about 7 ps inside the
+       80 ps window at FF, and the taps settle within a stage of their
+       target.
+     - Moderate
+     - The clock stage's result is measured at every corner before routing,
+       and the final database at every corner.
+     - ``make measure`` on the clocked database and on the final database
+   * - U5
+     - The gate copy is timed optimistically in the ECO's first round
+     - The copy's clock, enable and test-enable pins are not in the
+       extraction of their nets, so the round times them with no wire until
+       they are routed.
+     - Moderate
+     - Kept and listed: the second round reads the routed result extracted
+       and repairs any slew, capacitance, setup or hold that it still
+       breaks.
+     - The second round's log, and sign-off timing on the final database
+   * - U6
+     - The 335 ps bound had not been tried
+     - The trial used 340 ps, and a lower bound splits more gates in a
+       routed database.
+     - Moderate
+     - Tried at 335 ps on r14's routed database before its ECO (the round
+       stopped after legalization): 3 gates split, the latest register
+       334.8 ps on the new nets' estimate, legalization's largest move
+       17.1 um and 55.7 um in all.
+     - The run's ECO log (gates split, nets changed, routing violations)
+   * - U7
+     - Registers behind a split gate are clocked earlier
+     - Hold worsens on paths they launch, in shift too, and setup into them
+       loses their late clock.
+     - Moderate
+     - The round's repair times func and shift together (the flow's
+       constraints leave the scan enable free) at SS and FF after the
+       split.
+     - Sign-off timing in func and shift at every corner
+   * - U8
+     - Equivalence must accept the gate copy
+     - The copy is a new clock gate instance.
+     - Minor
+     - It is a copy of the same kind as the clock stage's 974 gate copies,
+       on the same enable and test enable.
+     - Sign-off ``equiv`` on the run's final netlist
+   * - U9
+     - The new clock nets lost the old net's routing rule
+     - Destroying the old output net drops its non-default rule, if it has
+       one.
+     - Minor
+     - The new nets take the old net's rule. On r14 the three split gates'
+       nets had none.
+     - The trial of U6
+   * - U10
+     - Specification did not describe the split
+     - Test said every gated branch has the same shape.
+     - Minor
+     - Test describes the split and its bound.
+     - Specification

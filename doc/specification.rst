@@ -183,7 +183,9 @@ flops are the only flops off the chains.
 Clock gates are ICGx1 cells behind a wrapper, with their test enable on
 ``scan_en``. The clock stage of the flow resizes them to ICGx4 and copies
 each gate for every local group of up to 32 registers, so that each gated
-branch has the same shape. The wrapper also opens the gate while its domain is in reset, so
+branch has the same shape. The ECO on the routed database then splits any
+gate whose latest register arrives after 335 ps at SS, extracted, in two by
+location, with a copy on the same enable and test enable. The wrapper also opens the gate while its domain is in reset, so
 that synchronous resets act behind it, and valid bits are never gated.
 
 Each SRAM clock pin has a gate of its own in the SRAM wrapper, an ICGx2
@@ -269,7 +271,12 @@ Each SRAM group (the three staged clusters, the dedupe ways and the index
 register files) hangs from the spine by a chain of BUFx4f stages that drives
 the group's SRAM clock gates. The chain's length is set from the registers'
 measured arrival, so that the SRAM clock pins, behind their gates, arrive
-15 ps ahead of the registers' mean at SS.
+20 ps behind the registers' mean at SS on the placement estimate. The taps
+and gates gain on the register tree towards FF, since their delay is mostly
+cells: from SS to FF the SRAM pins' arrival shrinks by a factor of about
+0.64 and the registers' by 0.73 to 0.76. A target behind the mean at SS
+therefore puts the SRAM pins ahead of it at FF, and inside the flops' own
+spread at every corner.
 
 The SRAM clock pins draw the same energy on every edge, whether the macro is
 enabled or not, so they are gated. A gate's enable must settle before the
@@ -279,9 +286,10 @@ ahead of the macro's edge against 55 ps for the macro's derated enable setup.
 Hold binds at the SRAM inputs, not at their outputs. The plan clocked the SRAM
 pins about 40 ps ahead of their channel's registers, inside the skew target,
 with delay cells on each write-register bit, ahead of its fanout to the four
-macros, to cover the rest. As built, the SRAM clocks run 15 ps ahead at SS,
-which keeps the skew over flops and SRAM pins at the flops' own, and hold
-repair covers the SRAM inputs.
+macros, to cover the rest. As built, the SRAM clocks are aimed behind the
+register mean at SS and run ahead of it at FF, which keeps the skew over
+flops and SRAM pins at the flops' own, and hold repair covers the SRAM
+inputs with delay cells at the pins.
 
 The grid uses these layers:
 
@@ -383,11 +391,12 @@ read mux and into the read register.
    Left for the route and the mux, of 1,000           About 705
    =================================================  ==========
 
-The path is estimated at about 400 ps in all, so about 570 ps are spare. The
-early SRAM clock launches the read 40 ps sooner and only adds to this. It
-costs the write path instead. From the write register to an SRAM input,
-1,000 ps less 30 ps of uncertainty, 55 ps of derated setup and the 40 ps of
-early clock leave 875 ps for the register, the hold delay cells and the route.
+The path is estimated at about 400 ps in all, so about 570 ps are spare. An
+SRAM clock later than the read register's, as at SS, takes its lateness from
+this spare and adds it to the write path. From the write register to an SRAM
+input, 1,000 ps less 30 ps of uncertainty and 55 ps of derated setup leave
+915 ps for the register, the hold delay cells and the route, less the SRAM
+clock's lead where it runs ahead of the write register.
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,9 +404,11 @@ Hold at the SRAM inputs
 Each SRAM input needs 63 ps at the fast corner, the 50 ps hold derated to
 55 ps plus 8 ps of uncertainty. A scan flop's clock to output is about 27 ps
 there (SDFHx1), so with equal clocks each input is 36 ps short, and skew in
-the wrong direction makes it worse. The 40 ps early SRAM clock brings the
-path to about 67 ps, a margin of 4 ps that on-chip variation on the clock
-paths can take away. The delay cells fill that gap.
+the wrong direction makes it worse. The plan's 40 ps early SRAM clock would
+have brought the path to about 67 ps, a margin of 4 ps that on-chip
+variation on the clock paths can take away. As built the SRAM clock leads
+the registers' mean by less at FF and trails it at SS, so the delay cells
+fill a larger gap at each input.
 
 Fixed at every pin, the hold repair would take about 18,000 cells for about
 3,670 SRAM input pins, about 1,050 um2 of HB1xp67 cells or 13% of the cell

@@ -71,8 +71,8 @@ proc late_clock_gates {clock prefix bound least} {
 # Split the registers of each named clock gate in two by location, onto two new nets: the gate drives the
 # half nearer to it, and a copy of the gate, placed at the centre of the other half, drives the rest. The
 # gate's old output net is removed, so that parasitics read by net name afterwards leave both new nets on
-# their estimate. A gate that drives anything but register clock pins is left as it is. Returns the number
-# of copies made.
+# their estimate; they take its routing rule. A gate that drives anything but register clock pins is left
+# as it is. Returns the number of copies made.
 proc split_clock_gates {names} {
   set block [ord::get_db_block]
   set copies 0
@@ -100,6 +100,7 @@ proc split_clock_gates {names} {
       lassign [list $second $first] first second
     }
     set base [$out getName]
+    set rule [$out getNonDefaultRule]
     set copy [odb::dbInst_create $block [$gate getMaster] "${name}_split"]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -111,8 +112,12 @@ proc split_clock_gates {names} {
     odb::dbNet_destroy $out
     set kept [odb::dbNet_create $block "${base}_split_a"]
     set moved [odb::dbNet_create $block "${base}_split_b"]
-    $kept setSigType CLOCK
-    $moved setSigType CLOCK
+    foreach net [list $kept $moved] {
+      $net setSigType CLOCK
+      if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+      }
+    }
     [$gate findITerm GCLK] connect $kept
     foreach iterm $first {
       $iterm connect $kept
