@@ -326,7 +326,7 @@ SRAM tap target and gate splitting of release 1.1
 Run r14 met clk insertion at every corner but missed skew at TT and FF,
 where the SRAM clock pins came out ahead of the earliest flop, and left the
 latest register 1.6 ps inside the insertion limit. Two changes answer it:
-the SRAM taps aim 20 ps behind the registers' mean at SS in place of 8 ps
+the SRAM taps aim 15 ps behind the registers' mean at SS in place of 8 ps
 ahead, and the ECO's first round splits each clock gate whose latest
 register arrives after 335 ps at SS, extracted, in two by location. Both
 were reviewed before the run that builds them, against Specification and
@@ -356,12 +356,14 @@ U1 to U10.
    * - U2
      - SRAM input hold at SS and TT was not assessed
      - The macros' hold is the same at every corner, and the SRAM clock
-       moves about 28 ps later at SS and 22 ps at TT.
+       moves about 23 ps later at SS and 18 ps at TT (28 and 22 ps at a
+       20 ps target).
      - Moderate
      - None needed. On r14's routed database (one-off session, hold slack
        at each of the 3,552 timed SRAM input pins, func), 3 pins have less
        than 33 ps at SS and 34 less than 27 ps at TT, against 333 less than
-       23 ps at FF, so FF binds, where the flow repairs hold.
+       23 ps at FF (each the 20 ps target's shift and 5 ps), so FF binds,
+       where the flow repairs hold.
      - Sign-off hold at every corner in func and shift on the run that
        builds the change
    * - U3
@@ -370,14 +372,19 @@ U1 to U10.
      - With about 18 ps less hold slack at FF, some hundreds of SRAM inputs
        need delay cells, placed by the repair at the pins.
      - Moderate
-     - Kept: the repair places them. Their count and area are measured
-       against the 4% target of release 1.1.
+     - Kept: the repair places them. A trial of the clock stage aiming
+       20 ps behind (``make measure`` on its clocked database) put in 6,419
+       hold buffers, 3.91% of the cell area before routing, 1,575 more than
+       r14's, so the taps aim 15 ps behind, where the hold slack to be
+       repaired at the SRAM inputs is about 60% of that at 20 ps (r14's
+       routed database at FF). The count and area are measured against the
+       4% target of release 1.1.
      - ``make measure`` and ``make breakdown`` on the run's final database
    * - U4
      - The FF skew margin is thin and rests on the placement estimate
-     - Scaled from r14, the earliest SRAM pin lies about 7 ps inside the
-       80 ps window at FF, and the taps settle within a stage of their
-       target.
+     - Scaled from r14, the earliest SRAM pin lies about 4 ps inside the
+       80 ps window at FF at the 15 ps target, before the ECO's split, and
+       the taps settle within a stage of their target.
      - Moderate
      - The clock stage's result is measured at every corner before routing,
        and the final database at every corner.

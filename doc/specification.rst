@@ -271,7 +271,7 @@ Each SRAM group (the three staged clusters, the dedupe ways and the index
 register files) hangs from the spine by a chain of BUFx4f stages that drives
 the group's SRAM clock gates. The chain's length is set from the registers'
 measured arrival, so that the SRAM clock pins, behind their gates, arrive
-20 ps behind the registers' mean at SS on the placement estimate. The taps
+15 ps behind the registers' mean at SS on the placement estimate. The taps
 and gates gain on the register tree towards FF, since their delay is mostly
 cells: from SS to FF the SRAM pins' arrival shrinks by a factor of about
 0.64 and the registers' by 0.73 to 0.76. A target behind the mean at SS

@@ -59,14 +59,16 @@ puts [format "Clock: every %dth register, offset %.1f ps from the whole mean" $s
 # 0.73 to 0.76. In r14 the taps aimed 8 ps ahead of the registers' mean at SS on this stage's estimate; extracted,
 # the SRAM pins came 16.0, 28.3 and 37.8 ps ahead of the flops' mean at SS, TT and FF, and the earliest SRAM
 # pin 10.7 ps below the 80 ps window under the latest flop at FF (skew 90.6 ps) and 1.9 ps below it at TT,
-# with 6.1 ps to spare at SS. The taps therefore aim 20 ps behind the registers' mean at SS: 28 ps later,
-# about 18 ps later at FF, which puts the SRAM pins near the middle of the flops' spread at SS and about 7 ps
-# inside the window at FF on r14's figures. The SRAM inputs pay for it in hold: on r14's routed database 36
-# of their 3,552 timed pins had under 15 ps of hold slack at FF and 836 under 30 ps, which the stage's hold
-# repair below covers with delay cells; their setup is not at stake (least slack 113 ps into the SRAMs at
-# SS). The plan's 40 ps ahead would have widened the skew further. Chains are lengthened or shortened a stage
-# at a time until every tap arrives within 5 ps of that target.
-set early -20.0
+# with 6.1 ps to spare at SS. The SRAM inputs pay for a later SRAM clock in hold: on r14's routed database
+# the hold slack at FF that the repair's 15 ps margin would need at the 3,552 timed SRAM input pins grows
+# from 101 ps in all to 5,040 ps for 14.7 ps later at FF, and to 8,072 ps for 17.9 ps, which in a trial of
+# this stage aiming 20 ps behind cost 1,575 more hold buffers than r14's (6,419, 3.91% of the cell area
+# before routing, over the 4% target once routing adds its own). The taps therefore aim 15 ps behind the
+# registers' mean at SS: 23 ps later, about 15 ps later at FF, which on r14's figures puts the earliest SRAM
+# pin about 4 ps inside the window at FF, more once the ECO splits the latest clock gates. Their setup is not
+# at stake (least slack 113 ps into the SRAMs at SS). Chains are lengthened or shortened a stage at a time
+# until every tap arrives within 5 ps of that target.
+set early -15.0
 set tolerance 5.0
 set target [expr {$mean - $early}]
 
