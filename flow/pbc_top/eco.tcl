@@ -158,10 +158,11 @@ if {$repair} {
   estimate_parasitics -placement
   read_extracted $::env(PBC_ECO_SPEF)
   set before [net_signatures]
+  # The placed cells by name, with their masters, to hold in place below those that the repair keeps as they are
   set fixed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend fixed $inst
+      lappend fixed [$inst getName] [[$inst getMaster] getName]
     }
   }
 
@@ -210,14 +211,24 @@ if {$repair} {
   report_worst_slack -min -digits 1
   report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout
-  # Only new and resized cells move
-  foreach inst $fixed {
-    $inst setPlacementStatus LOCKED
+  # Only new and resized cells move. A resized cell may have grown into its neighbours, so it is legalized with
+  # the new ones: in r15's first round, 11 cells sized up and held in place overlapped two flops, which only
+  # the check after the fillers found. A cell that the repair removed is skipped.
+  set locked {}
+  foreach {name master} $fixed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  puts [format "ECO: %d placed cells held, %d resized or removed" [llength $locked] \
+    [expr {[llength $fixed] / 2 - [llength $locked]}]]
   detailed_placement
-  foreach inst $fixed {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 
   # Destroy the wires of every changed net, and route them again
   set after [net_signatures]
