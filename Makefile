@@ -15,17 +15,17 @@ RTL = $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(o
 
 # Each stage runs again when the content of its own inputs changes (scripts/stamp.sh), not their dates. The
 # floorplan scripts call nothing in flow/lib/clock.tcl, which the clock and ECO stages use, in
-# flow/lib/clock_eco.tcl, which only the ECO stage uses, nor in
-# flow/lib/session.tcl, which serves stand-alone sessions.
+# flow/lib/clock_eco.tcl, which only the ECO stage uses, in flow/lib/hold.tcl, which the clock, global
+# routing and ECO stages use, nor in flow/lib/session.tcl, which serves stand-alone sessions.
 STAMPS = build/stamps
 SYNTH_IN = $(RTL) design.json flow/pbc_top/config.mk flow/pbc_top/func.sdc flow/pbc_top/scan.sdc flow/pbc_top/shift.sdc
-FLOORPLAN_IN = flow/pbc_top/config.mk $(filter-out flow/lib/clock.tcl flow/lib/clock_eco.tcl flow/lib/session.tcl,$(wildcard flow/lib/*.tcl)) flow/pbc_top/setup.tcl flow/pbc_top/floorplan.tcl \
+FLOORPLAN_IN = flow/pbc_top/config.mk $(filter-out flow/lib/clock.tcl flow/lib/clock_eco.tcl flow/lib/hold.tcl flow/lib/session.tcl,$(wildcard flow/lib/*.tcl)) flow/pbc_top/setup.tcl flow/pbc_top/floorplan.tcl \
 	flow/pbc_top/pins.tcl flow/pbc_top/pdn.tcl
 PLACE_IN = flow/pbc_top/config.mk flow/lib/scan.tcl flow/pbc_top/scan.tcl flow/pbc_top/place.tcl
-CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/lib/scan.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl \
+CTS_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/lib/hold.tcl flow/lib/scan.tcl flow/pbc_top/clock_tree.tcl flow/pbc_top/clock.tcl \
 	flow/pbc_top/scan_order.tcl $(wildcard flow/pbc_top/*.sdc)
-ROUTE_IN = flow/pbc_top/backend.mk flow/pbc_top/global_route.tcl
-ECO_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/lib/clock_eco.tcl flow/lib/scan.tcl flow/pbc_top/extract.tcl \
+ROUTE_IN = flow/pbc_top/backend.mk flow/lib/hold.tcl flow/pbc_top/global_route.tcl
+ECO_IN = flow/pbc_top/backend.mk flow/lib/clock.tcl flow/lib/clock_eco.tcl flow/lib/hold.tcl flow/lib/scan.tcl flow/pbc_top/extract.tcl \
 	flow/pbc_top/eco.tcl
 FINAL_IN = flow/pbc_top/backend.mk flow/pbc_top/final.tcl
 

@@ -289,7 +289,10 @@ with delay cells on each write-register bit, ahead of its fanout to the four
 macros, to cover the rest. As built, the SRAM clocks are aimed behind the
 register mean at SS and run ahead of it at FF, which keeps the skew over
 flops and SRAM pins at the flops' own, and hold repair covers the SRAM
-inputs with delay cells at the pins.
+inputs with delay cells at the pins. Hold repair at the clock stage, at
+global routing and in the ECO places the kit's HB hold buffers, which the
+platform otherwise keeps out of use (``flow/lib/hold.tcl``); setup repair
+keeps the platform's list.
 
 The grid uses these layers:
 

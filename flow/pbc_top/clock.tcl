@@ -191,8 +191,8 @@ puts [format "Clock: after the taps, clk registers arrive at %.1f ps mean, %.1f 
 source flow/pbc_top/scan_order.tcl
 read_constraints
 
-# Repair setup and hold against the propagated tree
-repair_timing_helper
+# Repair setup and hold against the propagated tree, hold with the kit's hold buffers (flow/lib/hold.tcl)
+repair_timing_hold_cells repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect

@@ -205,7 +205,7 @@ if {$repair} {
   # leaves 5 ps over that error.
   set ::env(HOLD_SLACK_MARGIN) 5
   set ::env(SETUP_SLACK_MARGIN) 15
-  repair_timing_helper
+  repair_timing_hold_cells repair_timing_helper
   puts "ECO: after repair, changed nets on their placement estimate"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

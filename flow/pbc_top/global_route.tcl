@@ -135,9 +135,10 @@ proc pad_hold_residue {cell_name limit} {
 if {[info commands ::pbc_flow_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::pbc_flow_repair_timing_helper
 }
+source flow/lib/hold.tcl
 proc ::repair_timing_helper {args} {
   set ::env(HOLD_SLACK_MARGIN) 10
-  ::pbc_flow_repair_timing_helper {*}$args
+  repair_timing_hold_cells ::pbc_flow_repair_timing_helper {*}$args
   set ::hold_residue_index 0
   pad_hold_residue BUFx2_ASAP7_75t_L 12
 }
