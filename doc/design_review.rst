@@ -114,7 +114,9 @@ fixes are part of Specification and Interface.
      - ``resets``, a core reset in mid-drain and then a new block. Release
        1.0 (run r11): sign-off ``gatesim`` runs every case on the
        synthesized and the final netlist from three random start states and
-       from all ones, and every run passes.
+       from all ones, and every run passes. Run r15, the fourth release 1.1
+       candidate: sign-off ``gatesim`` passes its 20 items on that run's
+       netlists.
    * - R11
      - Hold binds at the SRAM inputs, with no room reserved for it
      - Each input needs 63 ps at the fast corner and a scan flop gives about
@@ -136,7 +138,15 @@ fixes are part of Specification and Interface.
        FF. Run r12, clock stage estimate: SRAM pins 3.8 ps ahead at SS and
        24.4 at FF, skew 69.7 ps at FF; final database: hold met at every
        SRAM input (sign-off slack) with 1,738 hold buffers there, 1.06% of
-       the cell area.
+       the cell area. Run r14 (same target, ``make measure`` on its ECO
+       database): SRAM pins 16.0, 28.3 and 37.8 ps ahead of the flops' mean
+       at SS, TT and FF, skew 90.6 ps at FF. Run r15 aims the taps 15 ps
+       behind at SS (review U1 to U10): SRAM pins 20.3 ps behind, 0.7
+       behind and 12.7 ahead, inside the flops' spread at every corner;
+       hold met at every SRAM input (sign-off slack) with 3,057 hold
+       buffers there, 1.85% of the cell area, about four on each
+       write-data bit ahead of its fanout to the four macros, as this
+       finding planned, but as BUFx2 rather than delay cells.
    * - R12
      - Ring ports have no time left in scan shift
      - With ``ring_clk`` at 5 ns in ``shift`` and a 5 ns budget each way,

@@ -175,3 +175,20 @@ r03, which gives it at FF.
      - 0 after 7 passes; ECO 0 after 4 and 4
      - 11,939; 5,405 hold buffers, 3.30% of cell area
      - `r14_candidate.rst <r14_candidate.rst>`_
+   * - r15
+     - edd48ee; from the ECO stage on f811131
+     - fourth release 1.1 candidate: ``make signoff`` from a fresh clone
+       into an empty folder, SRAM taps 15 ps behind the registers' mean,
+       late clock gates split in the ECO; the ECO's first start stopped on
+       two overlaps of resized cells and ran again after a fix.
+       ``--record`` and ``--release`` runs. Every sign-off check but
+       mutants passes; 120.8 mW, 12,052 um2; ``make measure``: insertion met,
+       skew 73.6 / 76.0 / 80.5 ps (FF missed by 0.5 ps); hold buffers
+       4.24% of cell area (target 4%, missed)
+     - +10.3 at SS (sign-off)
+     - 0.0
+     - +0.3 at FF (sign-off)
+     - 0
+     - 0 after 8 passes; ECO 0 after 4 (1,237, 84, 44, 0)
+     - 12,052; 7,010 hold buffers, 4.24% of cell area
+     - `r15_candidate.rst <r15_candidate.rst>`_

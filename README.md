@@ -25,31 +25,35 @@ Release 1.1, which recovers the area and power that hold repair and the
 clock network take, is not made yet. Its changes are in: each SRAM clock
 pin behind a clock gate on its macro's enable, the scan chains stitched
 again by clock group after the tree, a hold margin set from the measured
-gap between the flow's estimate and extraction, and an ECO stage in two
-rounds whose second repairs whatever the first round's extraction still
-breaks. Its second candidate, run r13
-([runs/r13_candidate.rst](runs/r13_candidate.rst)), met the 1.1 targets
-of 3.08% hold buffers (4% at most), 11,944 um2 of cells (12,100) and
-121.4 mW (140), with a drop of 0.96% and 0.78%, setup +15.0 ps and hold
-+2.3 ps, and an ECO margin 14.5 ps over its estimate error (5), and every
-sign-off check of its database passed but mutants, the pending row, as in
-1.0. But its clock tree missed two of release 1.0's targets: 356.5 ps of
-clk insertion at SS (350 at most) and 83.5 to 88.4 ps of skew over flops
-and SRAM pins (80). The third candidate, run r14
-([runs/r14_candidate.rst](runs/r14_candidate.rst)), moves the tree's
-long-wire buffers towards their loads at the clock stage, and pads early
-clock group drivers in the ECO stage's first round on the extraction.
-`make measure` on r14's ECO database meets clk insertion at every corner
-(348.4 ps at SS) and skew at SS (73.9 ps), with 3.30% hold buffers and
-11,939 um2 of cells, but misses skew at TT (81.9 ps) and FF (90.6 ps):
-the flops alone spread 69.6 to 73.6 ps, and the SRAM clock pins now come
-out up to 17 ps before the earliest flop. The ECO stage's second round
-stopped on a tool error in r14 and was run again by hand after a fix, and
-no sign-off run read that database.
-The breakdown of release 1.0 that led to these changes is
-[runs/r11_breakdown.rst](runs/r11_breakdown.rst), and the first candidate,
-whose ECO left a slew miss, is [runs/r12_candidate.rst](runs/r12_candidate.rst).
-`runs/signoff.csv` holds r13's figures, from its `signoff run --record`.
+gap between the flow's estimate and extraction, an ECO stage in two rounds
+whose second repairs whatever the first round's extraction still breaks,
+and clock fixes against the skew under extraction. Four candidates have
+been built, each from the RTL; the latest is run r15
+([runs/r15_candidate.rst](runs/r15_candidate.rst)), `make signoff` from a
+fresh clone at commits edd48ee and f811131. On its database every sign-off
+check passes but mutants, the pending row, as in 1.0; power is 120.8 mW
+(target 140), the cell area 12,052 um2 (12,100), the drop 0.96% and
+0.78%, setup +10.3 ps and hold +0.3 ps, and the ECO's setup margin covers
+its estimate error by 15.1 ps (5). `make measure` on it meets clk
+insertion at every corner (346.4 / 292.0 / 267.0 ps at SS / TT / FF) and
+skew at SS and TT (73.6 and 76.0 ps), with the SRAM pins now inside the
+flops' spread at every corner. It misses two targets. Skew at FF is
+80.5 ps against 80, over the flops alone: the latest register hangs from a
+clock gate that the ECO split in two, whose kept half came out later once
+routed. And hold buffers take 4.24% of the cell area against 4%: the later
+SRAM clocks need about four delay cells on each SRAM write-data bit. The candidates before
+it are [r12](runs/r12_candidate.rst) (slew miss),
+[r13](runs/r13_candidate.rst) (insertion and skew misses) and
+[r14](runs/r14_candidate.rst) (skew misses at TT and FF); the breakdown of
+release 1.0 that led to these changes is
+[runs/r11_breakdown.rst](runs/r11_breakdown.rst). `runs/signoff.csv`
+holds r15's figures, from its `signoff run --record`.
+
+The flow at the head of main differs from r15's in one change, commit
+1a6c8f7: hold repair places the kit's HB hold buffers
+(`flow/lib/hold.tcl`). Tried on r15's placed database through global
+routing, it cut the hold buffers there from 4.20% to 2.97% of the cell
+area; detailed routing, the ECO and sign-off have not run on it.
 
 ## Release 1.0
 
@@ -71,33 +75,38 @@ netlist are byte for byte those of run r10.
 
 ## Targets and results
 
-Each figure names the run that gave it; the runs name their commits.
-Run records are in [runs/](runs/README.rst). Timing is sign-off's, with
-parasitics extracted from the routed database; clock figures are from
-`make measure` on the same database.
+Each figure names the run that gave it; the runs name their commits:
+release 1.0 is commit 7781475 (run r11), the 1.1 candidate r15 was built at
+commits edd48ee and f811131 (see its record). Run records are in
+[runs/](runs/README.rst). Timing is sign-off's, with parasitics extracted
+from the routed database; clock figures are from `make measure` on the
+same database. The rows marked 1.1 are the targets of release 1.1 alone.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.2 ps at SS (`u_dedupe.stage3_tag[7]` to `u_dedupe.forward_entry[8]`), +135.5 at TT, +194.4 at FF (sign-off, func) | r11 |
-| Clocked setup and hold | closed at SS and FF | met at every corner in func and shift; hold +11.6 / +8.6 / +5.5 ps at SS / TT / FF (sign-off) | r11 |
-| Ring clock | 100 MHz, asynchronous | met (sign-off) | r11 |
-| Scan shift | 200 MHz | setup and hold met in shift at every corner (sign-off) | r11 |
-| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r11 |
-| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.6 at FF (`make measure`, extracted) | r11 |
-| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted); clock slew 39.6 ps against 60 (sign-off) | r11 |
-| SRAM clock ahead of the registers | about 40 ps in the plan, now set to 15 ps at SS to keep the skew the flops' own | r09 clock stage (placement parasitics) 12.0 ps at SS, 19.2 at TT, 24.7 at FF | r09 |
-| Hold buffers | under 10% of cell area | 8.30% (14,353 cells) on the final database | r11 |
-| SLVT share | at most 32% of cells | 6.78% (6,394 of 94,301) on the final database | r11 |
-| Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen |
-| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass | r11 |
-| Static IR drop | within 3% per rail | 1.62% on VDD, 1.32% on VSS (sign-off) | r11 |
-| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r11 final netlist | r11 |
-| Reset | no control output unknown after reset | `make xprop-sim` passes on the r11 final netlist | r11 |
-| Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b |
-| Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b |
-| Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b |
-| Mutants | 85% of 30, 70% of 20 in control | **missed**: 24 of 30 (open, see below); 19 of 20 in control | r11 release run |
+| Target | Specification | Release 1.0 | Run | 1.1 candidate, run r15 |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.2 ps at SS (`u_dedupe.stage3_tag[7]` to `u_dedupe.forward_entry[8]`), +135.5 at TT, +194.4 at FF (sign-off, func) | r11 | met: +10.3 ps at SS (`axi_wready` to `u_axi_writer.u_data_gate.u_icg_copy1/ENA`), +122.3 at TT, +179.8 at FF (sign-off, func) |
+| Clocked setup and hold | closed at SS and FF | met at every corner in func and shift; hold +11.6 / +8.6 / +5.5 ps at SS / TT / FF (sign-off) | r11 | met at every corner in func and shift; hold +24.3 / +14.4 / +0.3 ps at SS / TT / FF (sign-off) |
+| Ring clock | 100 MHz, asynchronous | met (sign-off) | r11 | met (sign-off) |
+| Scan shift | 200 MHz | setup and hold met in shift at every corner (sign-off) | r11 | setup and hold met in shift at every corner (sign-off) |
+| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r11 | as in 1.0; sign-off passes sdc and constrained; port registers within 31.3 ps of the mean at FF (50) |
+| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.6 at FF (`make measure`, extracted) | r11 | met: 346.4 ps at SS, 292.0 at TT, 267.0 at FF (`make measure`, extracted) |
+| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted); clock slew 39.6 ps against 60 (sign-off) | r11 | 73.6 ps at SS, 76.0 at TT, **80.5 at FF, missed** by 0.5 ps (`make measure`, extracted, the flops alone); clock slew 40.6 ps (sign-off) |
+| SRAM clock ahead of the registers | about 40 ps in the plan, set to keep the skew the flops' own | r09 clock stage (placement parasitics) 12.0 ps at SS, 19.2 at TT, 24.7 at FF | r09 | taps aim 15 ps behind at SS; extracted, SRAM pins +20.3 / +0.7 / -12.7 ps against the flops' mean at SS / TT / FF (`make measure`) |
+| Hold buffers | under 10% of cell area | 8.30% (14,353 cells) on the final database | r11 | 4.24% (7,010 cells, 511.1 of 12,052 um2; `make breakdown`); 1.1 target 4%: **missed** |
+| SLVT share | at most 32% of cells | 6.78% (6,394 of 94,301) on the final database | r11 | 6.53% (5,680 of 86,974) (`make measure`) |
+| Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen | unchanged |
+| Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass | r11 | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass |
+| Static IR drop | within 3% per rail | 1.62% on VDD, 1.32% on VSS (sign-off) | r11 | 0.96% on VDD, 0.78% on VSS (sign-off) |
+| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r11 final netlist | r11 | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r15 final netlist |
+| Reset | no control output unknown after reset | `make xprop-sim` passes on the r11 final netlist | r11 | `make xprop-sim` passes on the r15 final netlist |
+| Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b | 3.1413 (sign-off bench) |
+| Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b | 21 cycles at most (sign-off bench) |
+| Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 | 77,546 cells and 18 macros at synthesis (sign-off) |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b | 99.85% of lines, 99.64% of branches (sign-off) |
+| Mutants | 85% of 30, 70% of 20 in control | **missed**: 24 of 30 (open, see below); 19 of 20 in control | r11 release run | **missed**: 24 of 30, as in 1.0; 19 of 20 in control (sign-off) |
+| Cell area (1.1) | at most 12,100 um2 | 12,605 um2 | r11 | 12,052 um2 (sign-off) |
+| Power (1.1) | at most 140 mW on the sign-off workload | 169.4 mW | r11 | 120.75 mW: macros 93.28 (84.0 of it the specification's estimate), clock 8.25, sequential 7.71, combinational 11.50 (sign-off; `make breakdown`) |
+| ECO setup margin (1.1) | covers the estimate error by at least 5 ps | 10 ps margin against a 9.6 ps error | r11 | 15 ps margin; the estimate 0.1 ps harsher than routing on the worst path: covered by 15.1 ps |
 
 The release run's `signoff run --release` (35 minutes at 8 cores, run
 r11), on the database that `make signoff` built from an empty folder,
@@ -145,32 +154,41 @@ or a failing test.
   hides) and the read enable of the second index register file held on
   (the packer masks the read data with the delayed read enable). Draws with
   `--seed 1` and `--seed 2` catch 27 and 28 of 30.
-- Release 1.1's clock tree. In r13 the latest registers hung from a leaf
-  93 um north of a long-wire buffer that the tree builder's net repair had
-  left at the corner of its loads (356.5 ps at SS), and extraction read the
-  branches east of the trunk 14 to 38 ps earlier than the clock stage's
-  estimate (`make clock-leaves`), which widened the skew to 88.4 ps. Run
-  r14 moves those buffers (clock stage estimate: 329.3 ps and 41.6 ps at
-  SS) and pads the early drivers on the extraction in the ECO stage.
-  On r14's ECO database `make measure` gives insertion 348.4 / 291.9 /
-  265.0 ps and skew 73.9 / 81.9 / 90.6 ps at SS / TT / FF: skew misses at
-  TT and FF from the SRAM taps, which the ECO's pads, decided at SS on
-  register drivers only, do not delay, and insertion is 1.6 ps inside its
-  limit at SS. Attempts at the clock targets so far: halving the late leaf
-  (r13, no gain), pads to the 90th percentile (a trial at r14's clock
-  stage, later insertion, not kept), and r14's buffer moves with the ECO's
-  pads. The next is to bring the SRAM taps inside the flops' spread at
-  every corner.
+- Release 1.1's clock skew at FF, a 1.0 target that three well-founded
+  attempts have missed: 80.5 ps against 80 in run r15, 73.6 and 76.0 ps at
+  SS and TT, all of it the flops' own spread (186.4 to 267.0 ps at FF).
+  The attempts: the late leaf halved (r13, 86.9 ps at FF), the tree's
+  long-wire buffers moved towards their loads with the ECO's clock pads
+  (r14, 90.6 ps, the SRAM pins up to 17 ps before the earliest flop), and
+  the SRAM taps 15 ps behind the registers' mean with the ECO's split of
+  late clock gates (r15: the SRAM pins now inside the flops' spread at
+  every corner). What limits it: the latest register, at 346.4 ps at SS,
+  hangs from the kept half of a gate that the ECO split; the split's
+  estimate put it at 332.6 ps and the routed half came out later than the
+  whole gate had been (343.2 ps). `signoff/pending` takes only rows that
+  name one of the sign-off command's checks, and this target is
+  `make measure`'s, so it stands here.
+- Release 1.1's hold buffers: 4.24% of the cell area in r15 against 4%
+  (r13: 3.08%, r14: 3.30%). The later SRAM taps that took the SRAM pins
+  inside the skew window cost about 1,300 more buffers at the SRAM write
+  inputs, about four BUFx2 in series on each write-data bit ahead of its
+  fanout to four macros. Commit 1a6c8f7 lets hold repair use the kit's HB
+  hold buffers, which give about twice the delay of BUFx2 at FF for 1.4
+  times the area; tried on r15's placed database it took the share at
+  global routing from 4.20% to 2.97%, with every cell pin reachable by
+  the router's pin access. It has not been routed.
 - The ECO stage estimates the nets it changes on M2's resistance and
   capacitance, since the platform's average read 1.35 times kind on slews
   over 200 ps (`make slew-estimate` on r12), and its second round repairs
   only what the first round's extraction still breaks. In r13 the first
   round left nothing, and the scan-enable net that failed in r12 (358.6 ps)
   read 266.4 ps.
-- Detailed routing takes 97 to 112 minutes at 8 threads, and each ECO
-  round that repairs 64 to 88, most of it whole-die routing passes for
-  20 to 200 changed nets; a clean `make signoff` takes about 6 hours, and
-  the sign-off runs after it about an hour and a half.
+- Detailed routing took 97 to 112 minutes at 8 threads up to r14 and 57
+  in r15, on another machine of the same kind, and each ECO round that
+  repairs 43 to 88, most of it whole-die routing passes for 20 to 260
+  changed nets; a clean `make signoff` took 4 hours 53 minutes in r15
+  with its sign-off step and own checks, 42 minutes of it an ECO start
+  that stopped, and the record and release runs after it about an hour.
 - The hand-off views' timing models carry no derates and one
   clock-to-output arc a port, from the latest path. In r11 they show hold
   at the vertex inputs kinder than sign-off (+28.8 against +10.2 ps at FF)
