@@ -31,7 +31,8 @@ and clock fixes against the skew under extraction. Four candidates have
 been built, each from the RTL; the latest is run r15
 ([runs/r15_candidate.rst](runs/r15_candidate.rst)), `make signoff` from a
 fresh clone at commits edd48ee and f811131. On its database every sign-off
-check passes but mutants, the pending row, as in 1.0; power is 120.8 mW
+check passes but mutants, the pending row, as in 1.0 (its `--release`
+run: SIGNOFF FAIL, 28 passed, mutants failed); power is 120.8 mW
 (target 140), the cell area 12,052 um2 (12,100), the drop 0.96% and
 0.78%, setup +10.3 ps and hold +0.3 ps, and the ECO's setup margin covers
 its estimate error by 15.1 ps (5). `make measure` on it meets clk
@@ -41,8 +42,8 @@ flops' spread at every corner. It misses two targets. Skew at FF is
 80.5 ps against 80, over the flops alone: the latest register hangs from a
 clock gate that the ECO split in two, whose kept half came out later once
 routed. And hold buffers take 4.24% of the cell area against 4%: the later
-SRAM clocks need about four delay cells on each SRAM write-data bit. The candidates before
-it are [r12](runs/r12_candidate.rst) (slew miss),
+SRAM clocks need about four BUFx2 on each SRAM write-data bit. The
+candidates before it are [r12](runs/r12_candidate.rst) (slew miss),
 [r13](runs/r13_candidate.rst) (insertion and skew misses) and
 [r14](runs/r14_candidate.rst) (skew misses at TT and FF); the breakdown of
 release 1.0 that led to these changes is
