@@ -536,7 +536,8 @@ address is the byte address of the last beat that may be written.
    * - 19
      - The core is idle: no vertex in any block and no write outstanding
    * - 27 : 20
-     - Commit sequence of the copy that the core holds
+     - Commit sequence of the copy that the core holds, or 0 while that copy
+       was committed before the last ring reset
    * - 31 : 28
      - Zero
 

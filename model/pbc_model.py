@@ -485,7 +485,7 @@ def split_bursts(address, beats):
         room = (BOUNDARY_BYTES - address % BOUNDARY_BYTES) // BEAT_BYTES
         count = min(beats, room, BURST_BEATS)
         bursts.append((address, count))
-        address = (address + count * BEAT_BYTES) & ADDRESS_MASK
+        address += count * BEAT_BYTES
         beats -= count
     return bursts
 
@@ -579,6 +579,8 @@ class Compactor:
 
     def ring_reset(self):
         self.registers.reset()
+        # The copy that the core holds now predates the ring's sequence
+        self.copy_current = False
 
     # Ring
 
@@ -588,7 +590,7 @@ class Compactor:
         word |= int(self.write_error) << 17
         word |= int(self.copy is not None) << 18
         word |= int(self.idle()) << 19
-        if self.copy is not None:
+        if self.copy is not None and self.copy_current:
             word |= self.copy.sequence << 20
         return word
 
@@ -612,6 +614,7 @@ class Compactor:
     def receive(self, copy):
         first = self.copy is None
         self.copy = copy
+        self.copy_current = True
         if first:
             self.address = copy.base
         if copy.restart:
@@ -649,7 +652,8 @@ class Compactor:
             self.restart_base = None
             self.queue.pop(0)
             self.write(block, address)
-            self.address = (address + BEAT_BYTES * length) & ADDRESS_MASK
+            # Not wrapped: a block placed at 2^40 lies above every limit
+            self.address = address + BEAT_BYTES * length
 
     def write(self, block, address):
         beats = pack_block(block)

@@ -67,12 +67,16 @@ module axi_writer
   logic        end_of_draw_q;
   logic        dropped_q;
   logic        overflow_q;
-  logic [34:0] block_address;
+  // Beat addresses carry bit 35, set at 2^40 bytes: a block placed there lies
+  // above every limit and is held
+  logic [35:0] block_address;
   logic [34:0] limit_q;
   logic [35:0] last_address;
   logic        fits;
   logic [3:0]  bursts_q;
-  logic [34:0] next_address;
+  // Write address: where the next block starts. A restart taken by a block
+  // moves it, so a block that is then held keeps that place on its retries.
+  logic [35:0] next_address;
 
   // Copies arrived since the block took its configuration
   logic        restart_pending;
@@ -103,7 +107,7 @@ module axi_writer
   assign block_info_ready = state == IDLE;
   assign restart_now = restart_pending || config_restart;
   assign record_valid = state == LAUNCH && fits;
-  assign record_descriptor = {overflow_q, 1'b0, dropped_q, end_of_draw_q, triangle_count_q, vertex_count_q, length_q, block_address};
+  assign record_descriptor = {overflow_q, 1'b0, dropped_q, end_of_draw_q, triangle_count_q, vertex_count_q, length_q, block_address[34:0]};
   assign record_bursts = bursts_q;
   assign write_start = record_valid && record_ready;
 
@@ -180,11 +184,11 @@ module axi_writer
   // Place the block and find its last beat and burst count
   always_ff @(posedge clk) begin
     if (state == TAKE) begin
-      block_address <= restart_now ? config_base : next_address;
+      block_address <= restart_now ? {1'b0, config_base} : next_address;
       limit_q <= config_limit;
     end
     if (state == SUM) begin
-      last_address <= {1'b0, block_address} + {28'd0, length_q} - 36'd1;
+      last_address <= block_address + {28'd0, length_q} - 36'd1;
       bursts_q <= 4'(({4'd0, block_address[3:0]} + length_q - 8'd1) >> 4) + 4'd1;
     end
     if (state == COMPARE) begin
@@ -192,9 +196,13 @@ module axi_writer
     end
   end
 
+  // The first copy after a core reset arrives as a restart, so every block
+  // takes a restart before it first reads the write address
   always_ff @(posedge clk) begin
-    if (write_start) begin
-      next_address <= last_address[34:0] + 35'd1;
+    if (state == TAKE && restart_now) begin
+      next_address <= {1'b0, config_base};
+    end else if (write_start) begin
+      next_address <= last_address + 36'd1;
     end
   end
 
@@ -229,7 +237,7 @@ module axi_writer
 
   always_ff @(posedge clk) begin
     if (state == COMPARE) begin
-      burst_address <= block_address;
+      burst_address <= block_address[34:0];
     end else if (aw_load) begin
       burst_address <= {burst_address[34:4] + 31'd1, 4'd0};
     end

@@ -30,6 +30,7 @@ module cfg_sync
 );
 
   localparam int STATUS_HOLDS_COPY = 18;
+  localparam int STATUS_SEQUENCE = 20;
 
   // Ring-side configuration sender
   logic                   config_request;
@@ -46,6 +47,8 @@ module cfg_sync
   logic                   status_capture;
   logic                   status_fresh;
   logic [STATUS_BITS-1:0] status_q;
+  logic [1:0]             status_age;
+  logic                   status_current;
 
   // Core-side configuration receiver
   logic                   config_request_core;
@@ -160,7 +163,33 @@ module cfg_sync
     end
   end
 
-  assign ring_status = {{(32-STATUS_BITS){1'b0}}, status_q};
+  // A ring reset returns the commit sequence to 0 while the core keeps its
+  // copy, so the sequence in the status word may belong to a copy sent before
+  // the reset. STATUS shows sequence 0 until the word was loaded after a copy
+  // sent since the reset arrived. status_age reaches 1 once the core's
+  // acknowledge of such a copy is seen. The first word captured after that may
+  // have been loaded before the copy arrived; the second was loaded only once
+  // the first's handshake had ended, so after the acknowledge.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      status_age <= 2'd0;
+    end else if (status_age == 2'd0) begin
+      if (config_request && config_acknowledge_ring) begin
+        status_age <= 2'd1;
+      end
+    end else if (status_capture && status_age != 2'd3) begin
+      status_age <= status_age + 2'd1;
+    end
+  end
+
+  assign status_current = status_age == 2'd3;
+
+  always_comb begin
+    ring_status = {{(32-STATUS_BITS){1'b0}}, status_q};
+    if (!status_current) begin
+      ring_status[STATUS_SEQUENCE +: 8] = 8'd0;
+    end
+  end
 
   // Capture the configuration word and acknowledge it
   assign config_capture = config_request_core && !config_acknowledge;

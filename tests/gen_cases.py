@@ -212,9 +212,6 @@ class Case:
                     self.write(model.REG_WIDTH + component, width)
 
     def commit(self, restart=False, wait=True, extra=0):
-        # Skip a sequence number that the core already holds, or the poll could pass early
-        if self.model.copy is not None and (self.model.registers.sequence + 1) & 0xFF == self.model.copy.sequence:
-            self.write(model.REG_COMMIT, 1)
         self.write(model.REG_COMMIT, 1 | int(restart) << 1 | extra)
         if wait:
             self.wait_copy()
