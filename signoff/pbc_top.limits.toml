@@ -5,7 +5,8 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3
+# the block's share of the 3% per rail: the GPU top's grid above the M9 feed points takes the other 1.2%
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
