@@ -233,10 +233,11 @@ Either reset may be asserted alone, while the other domain runs:
   counts restart from zero.
 - ``ring_rst_n`` alone returns every ring register, the committed copy and the
   commit sequence to their reset values. The core keeps running on the copy
-  it holds, and takes a new one only at the next commit or when it asks.
+  it holds, and takes a new one only at the next commit or when it asks. A
+  copy on its way may or may not reach the core.
   ``ring_out_valid`` falls in the same cycle as ``ring_rst_n``. A flit that
-  arrives in the first two ``ring_clk`` cycles after the release is dropped,
-  so the ring master must wait two cycles before it sends.
+  arrives in the first three ``ring_clk`` cycles after the release may be
+  dropped, so the ring master must wait three cycles before it sends.
 
 Interface, Resets gives the same table from the block's side.
 

@@ -191,8 +191,8 @@ ignored on the first and second beats.
 
 ``vtx_ready`` is low while ``rst_n`` is low, until the core holds a
 configuration copy from the ring, while no staged half is free, and for a few
-cycles after the last beat of any triangle that may close a block. It can fall
-without a transfer.
+cycles after the last beat of any triangle that may close a block. Either
+``vtx_valid`` or ``vtx_ready`` can fall without a transfer.
 
 Blocks
 ------
@@ -215,7 +215,7 @@ is the only case in which a block can hold two records of one index.
 
 A block closes after the third vertex of a triangle when any of these holds:
 
-* its count of unique vertices is greater than the vertex limit minus three,
+* its number of slots in use is greater than the vertex limit minus three,
 * its triangle count has reached the triangle limit,
 * ``vtx_last`` is set on that vertex.
 
@@ -344,7 +344,7 @@ bit 0 of the first beat of each part, so bit *p* of a part lies in bit *p* mod
    * - 941 : 937
      - Normal width, as clamped
    * - 942
-     - End of draw
+     - End of draw: ``vtx_last`` closed the block
    * - 943
      - Dropped triangle
    * - 952 : 944
@@ -417,7 +417,7 @@ the same word until ``desc_ready``.
    * - 59 : 51
      - Triangle count
    * - 60
-     - End of draw
+     - End of draw: ``vtx_last`` closed the block
    * - 61
      - Dropped triangle
    * - 62
@@ -426,7 +426,8 @@ the same word until ``desc_ready``.
      - Overflow: the block was held at the limit
 
 A block's first header beat leaves within 32 cycles of its last input beat,
-unless the write port stalls or an earlier block is still packing.
+unless the write port stalls (a channel held back, or two earlier blocks still
+awaiting their write responses) or an earlier block is still packing.
 
 Register ring
 -------------
@@ -450,11 +451,12 @@ A flit is 48 bits.
 Each ``ring_clk`` cycle the node registers one flit to its output. A request
 with a hop count of zero is taken by this node, which performs the access and
 puts its response in the same place on the ring: the same address and hop
-count zero, with the read data for a read, or the written data for a write. A
-request with any other hop count leaves with the count decremented. Responses
-pass unchanged. ``ring_out_valid`` follows ``ring_in_valid`` one cycle later,
-and is low while ``ring_rst_n`` is low. Both copies of the block on the ring
-behave the same, so a ring master addresses them by hop count alone.
+count zero, with the read data for a read, or the request's own data word,
+unchanged, for a write. A request with any other hop count leaves with the
+count decremented. Responses pass unchanged. ``ring_out_valid`` follows
+``ring_in_valid`` one cycle later, and is low while ``ring_rst_n`` is low.
+Both copies of the block on the ring behave the same, so a ring master
+addresses them by hop count alone.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -534,7 +536,8 @@ address is the byte address of the last beat that may be written.
    * - 18
      - The core holds a configuration copy
    * - 19
-     - The core is idle: no vertex in any block and no write outstanding
+     - The core is idle: no beat in any block, no write outstanding and no
+       descriptor unsent
    * - 27 : 20
      - Commit sequence of the copy that the core holds, or 0 while that copy
        was committed before the last ring reset
@@ -583,10 +586,12 @@ and release on their own clock.
      - 8 ``ring_clk`` cycles, with ``clk`` running
      - Returns every ring register, the committed copy and the commit sequence
        to their reset values. The core keeps running on the copy it holds, and
-       the ring sends nothing until the next commit or until the core asks.
+       the ring sends nothing until the next commit or until the core asks. A
+       copy on its way may or may not reach the core.
        ``ring_out_valid`` falls in the same cycle as ``ring_rst_n``. A flit
-       that arrives in the first two ``ring_clk`` cycles after the release
-       is dropped, because the reset synchronizer has not released yet.
+       that arrives in the first three ``ring_clk`` cycles after the release
+       may be dropped, because the reset synchronizer may not have released
+       yet.
 
 The minimum lengths let the other side of each crossing see the handshake that
 was in flight fall before a new one can start. No port accepts a transfer while

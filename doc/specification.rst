@@ -54,10 +54,10 @@ normal. Every three consecutive vertices form a triangle.
    shift can be negative, so the step can be smaller than that unit
    (Interface, Ranges and step).
 #. The drain reads one vertex, 768 bits from the three beat macros of one
-   bank, every three cycles. With *L* lanes, lane *j* takes component
-   *kL* + *j* in cycle *k*, so a vertex takes ceil(20 / *L*) cycles. Each lane
-   converts its word to the block's fixed-point scale, subtracts the base,
-   shifts right or left and clamps to the width.
+   bank, every three cycles. Lane *j* of the eight takes component 8\ *k* + *j*
+   in cycle *k*, so a vertex takes three cycles. Each lane converts its word
+   to the block's fixed-point scale, subtracts the base, shifts right or left
+   and clamps to the width.
 #. The octahedral unit folds each normal into two coordinates with two
    pipelined restoring dividers of about 16 stages. To match that latency, the
    drain reads the normal ahead of the components, in an idle cycle of the
@@ -67,10 +67,11 @@ normal. Every three consecutive vertices form a triangle.
    into 256-bit beats (Interface, Block format). Widths are fixed for a block,
    so its length is known at close.
 #. The writer issues the bursts of Interface, Write port. It takes the newest
-   copy's base and limit only between blocks, and a held block counts as not
-   started. A commit therefore reaches a held block but never moves a block
-   that is being written. The write address returns to the base only for a
-   copy whose commit carried the restart bit.
+   copy's limit, and the base of the newest copy that asks for a restart, only
+   between blocks, and a held block counts as not started. A commit therefore
+   reaches a held block but never moves a block that is being written. The
+   write address returns to the base only for a copy whose commit carried the
+   restart bit.
 #. The descriptor queue sends each block's descriptor after the block's last
    write response, in block order.
 
@@ -101,9 +102,7 @@ Units
    Total                                                                                             49,000
    ============================  ==================================================================  ======
 
-You size the design with the lane count ``LANES``, 8 as planned and 6 to 8
-allowed, at about 900 cells a lane. Seven lanes still quantize a vertex in
-three cycles, and six take four (see Budgets).
+``LANES`` is 8. The drain schedule is written for eight lanes.
 
 Memories
 --------
@@ -302,10 +301,10 @@ The grid uses these layers:
 * M8 and M9 straps.
 
 The VDD and VSS pins are the M9 straps. Signals route up to M7. The static
-drop must stay within 3% per rail at the typical corner, with 6 mW for each
-64x256 and 2 mW for each other macro. The grid is fed at points on the M9
-straps at a pitch of 30 um, a condition that Integration notes passes to the
-GPU top.
+drop, with 6 mW for each 64x256 and 2 mW for each other macro, must stay
+within 1.8% per rail at the typical corner, the block's share of the 3%
+(Integration notes, Power). The grid is fed at points on the M9 straps at a
+pitch of 30 um, a condition that Integration notes passes to the GPU top.
 
 Cells are LVT, with SLVT on critical paths for at most 32% of the cells. Hold
 buffers must stay under 10% of the cell area.
@@ -316,26 +315,26 @@ Budgets
 Throughput
 ~~~~~~~~~~
 
-The figure is input cycles per vertex at full input rate. With all-unique
-input a block closes after 42 triangles, at 126 vertices, since the next
-triangle could take it past 128. It fills in 378 cycles and drains in 378
-cycles at eight lanes, overlapped with the next fill. Its half is free about
-20 cycles after the drain would otherwise end, for the close, the step unit
-and the packer's last records and four index beats. A block therefore takes
-about 398 cycles, and the throughput is about 3.16 cycles per vertex against
-the specification's limit of 3.25, which allows about 410 cycles a block.
+The figure is input cycles per vertex at full input rate, with the write port
+and the descriptor stream never stalling. With all-unique input a block closes
+after 42 triangles, at 126 vertices, since the next triangle could take it
+past 128. It fills in 378 cycles and drains in 378 cycles at eight lanes,
+overlapped with the next fill. Its half is free about 20 cycles after the
+drain would otherwise end, for the close, the step unit and the packer's last
+records and four index beats. A block therefore takes about 398 cycles, and
+the throughput is about 3.16 cycles per vertex against the specification's
+limit of 3.25, which allows about 410 cycles a block.
 
 On a mesh most vertices are hits, and the drain handles unique vertices only,
 so the input sets the pace at three cycles per vertex, about 3.0 with the
-close stalls. At six lanes a vertex drains in four cycles, and the all-unique
-case takes about 4.2 cycles per vertex, above the limit that the
-specification sets for eight lanes.
+close stalls.
 
 Header deadline
 ~~~~~~~~~~~~~~~
 
 A block's first header beat must leave within 32 cycles of its last input
-beat, unless the write port stalls or an earlier block is still packing.
+beat, unless the write port stalls (a channel held back, or two earlier blocks
+still awaiting their write responses) or an earlier block is still packing.
 
 .. table:: Header deadline
 
@@ -428,16 +427,15 @@ IR drop
 The twelve staged macros draw 72 mW over the north band of about 0.024 mm2,
 about 3 W/mm2. At that density a feed pitch of 40 um on the M9 straps gives a
 drop of about 3.2% there. The drop scales with the square of the feed pitch,
-so the 30 um pitch brings it to about 1.8%, or 12.6 mV of the 0.7 V typical
-supply, against the limit of 3% (21 mV). All 18 macros draw 84 mW. The cells'
+so the 30 um pitch brings it to about 1.8% of the 0.7 V typical supply,
+against the limit of 1.8% (12.6 mV). All 18 macros draw 84 mW. The cells'
 share of the power is not estimated here, so the measured drop at the typical
 corner replaces this estimate.
 
 Cell count
 ~~~~~~~~~~
 
-The units sum to about 49,000 cells at eight lanes, or 47,200 at six. Layout
-adds about 3,900 hold cells in the channels and up to about 2,500 at the small
-macros, about 55,000 cells in all. That is well under the specification's
-ceiling of 100,000 cells. The SLVT limit of 32% then allows about 17,600 SLVT
-cells.
+The units sum to about 49,000 cells. Layout adds about 3,900 hold cells in the
+channels and up to about 2,500 at the small macros, about 55,000 cells in all.
+That is well under the specification's ceiling of 100,000 cells. The SLVT
+limit of 32% then allows about 17,600 SLVT cells.

@@ -200,9 +200,8 @@ or a failing test.
 - Size: synthesis gives 77,136 cells against the planned 50,000. The area is
   nearer the plan (10,919 um2 of cells against about 7,900), because the
   count is of small mapped cells. The excess is mainly in the step unit, the
-  packer and the octahedral unit. `LANES` stays at 8: six lanes would be
-  nearest in cells but give four cycles a vertex, and the drain schedule is
-  written for eight.
+  packer and the octahedral unit. `LANES` is 8, and the drain schedule is
+  written for eight lanes.
 - `vtx_ready` is a register computed from the next state, with no skid buffer
   behind it: it falls in the cycle after any beat that may close a block, so
   no beat needs to be held.
