@@ -71,7 +71,8 @@
       "+test=ring",
       "+test=resets",
       "+test=sweep_config",
-      "+test=sweep_status"
+      "+test=sweep_status",
+      "+test=address"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1181,6 +1181,31 @@ def run_resets():
     case.read(model.REG_WIDTH)
     case.commit()
     index = unique_triangles(case, index, 4, last=True)
+
+    # Ring reset while the core keeps a copy of the sequence that the next commit repeats
+    case.say("ring reset, one commit that repeats the kept sequence, draw at once")
+    case.quiesce()
+    case.ring_reset()
+
+    # Check that the kept copy shows sequence 0. The commit below takes sequence 1
+    # again, so a STATUS that kept the old number would let the poll pass early.
+    if case.model.status() & (0xFF << 20 | 1 << 18) != 1 << 18:
+        raise RuntimeError("the model shows a sequence for a copy older than the ring reset")
+    case.poll_status(mask=0xFF << 20 | 1 << 18)
+
+    # Commit a new WIDTH_0 once and draw as soon as STATUS matches
+    case.program(widths=[5] + [16] * 19)
+    if case.model.copy.sequence != (case.model.registers.sequence + 1) & 0xFF:
+        raise RuntimeError("the next commit does not repeat the sequence of the core's copy")
+    case.commit(wait=False)
+
+    # Read STATUS in the next ring cycle, before the copy can have crossed: sequence 0
+    case.poll_status(1 << 18, 0xFF << 20 | 1 << 18)
+    case.wait_copy()
+    first = len(case.model.blocks)
+    index = unique_triangles(case, index, 4, last=True)
+    if case.model.blocks[first].widths[0] != 5:
+        raise RuntimeError("the draw did not take the new WIDTH_0")
     case.finish()
     return case
 
@@ -1264,8 +1289,114 @@ def run_sweep_status():
     return case
 
 
+def shared_draw(case, first_index, slots, triangles):
+    """One draw of the given slot and triangle counts, vtx_last on its last vertex."""
+    pool = [scene_vertex(case.random, first_index + number) for number in range(slots)]
+    order = list(range(slots))
+    order += [case.random.randrange(slots) for _ in range(3 * triangles - slots)]
+    for number in range(triangles):
+        case.triangle([pool[item] for item in order[3 * number:3 * number + 3]], last=(number == triangles - 1))
+    block = case.model.blocks[-1]
+    if block.vertex_count != slots or block.triangle_count != triangles:
+        raise RuntimeError("draw closed a block of %d slots and %d triangles" % (
+            block.vertex_count, block.triangle_count))
+    return first_index + slots
+
+
+def assert_placed(block, address, length):
+    """Stop unless the block has the given length and was written at the given address."""
+    if block.length() != length:
+        raise RuntimeError("block %d is %d beats long" % (block.number, block.length()))
+    if getattr(block, "address", None) != address:
+        raise RuntimeError("block %d placed at %s" % (block.number, getattr(block, "address", None)))
+
+
+def assert_held(case, block, length):
+    """Stop unless the block has the given length and waits at the limit."""
+    if block.length() != length:
+        raise RuntimeError("block %d is %d beats long" % (block.number, block.length()))
+    if not case.model.held or hasattr(block, "address"):
+        raise RuntimeError("block %d is not held" % block.number)
+
+
+def hold_and_check(case):
+    """Send the draw and check that nothing of its block is written."""
+    case.send()
+    case.wait_vertices()
+    case.poll_status()
+    case.expect_counts()
+
+
+def held_then_placed(case, index, address):
+    """A 6-beat block held at a small limit, written at the address once the limit is raised."""
+    index = shared_draw(case, index, 20, 10)
+    held = case.model.blocks[-1]
+    assert_held(case, held, 6)
+    hold_and_check(case)
+
+    # Raise the limit without a restart
+    case.program(limit=FULL_LIMIT)
+    case.commit()
+    assert_placed(held, address, 6)
+    case.quiesce()
+    return index
+
+
+FULL_LIMIT = 0xFFFFFFFFE0
+NARROW = {"widths": [0] * 20, "normal_width": 4}
+
+
+def run_address():
+    case = Case("address", 21)
+    case.start("write address after restarts, resets and at the top of the space", base=0x7000)
+    index = 0
+
+    # Restart taken by a block that is then held
+    case.say("held block keeps the restart base it took")
+    index = unique_triangles(case, index, 10, last=True)
+    assert_placed(case.model.blocks[-1], 0x7000, 47)
+    case.quiesce()
+    case.program(base=0x90000, limit=0x90080, **NARROW)
+    case.commit(restart=True)
+    index = held_then_placed(case, index, 0x90000)
+
+    # First block after a core reset, no restart anywhere
+    case.say("core reset, first block held, then placed at the copy's base")
+    case.program(base=0xC0160, limit=0xC01E0)
+    case.commit()
+    case.core_reset()
+    case.wait_copy()
+    index = held_then_placed(case, index, 0xC0160)
+
+    # First block after power-up behind a restart with a small limit
+    case.say("both resets, restart with a small limit before the first draw")
+    case.both_reset()
+    case.program(base=0xD0040, limit=0xD00C0, **NARROW)
+    case.commit(restart=True)
+    index = held_then_placed(case, index, 0xD0040)
+
+    # Block that would start at 2^40
+    case.say("block after the top of the space held until a restart")
+    case.program(base=0xFFFFFFFE00, limit=FULL_LIMIT)
+    case.commit(restart=True)
+    index = shared_draw(case, index, 96, 108)
+    assert_placed(case.model.blocks[-1], 0xFFFFFFFE00, 16)
+    index = shared_draw(case, index, 5, 3)
+    held = case.model.blocks[-1]
+    assert_held(case, held, 6)
+    hold_and_check(case)
+
+    # Move the held block with a restart
+    case.program(base=0xE0000)
+    case.commit(restart=True)
+    assert_placed(held, 0xE0000, 6)
+    index = unique_triangles(case, index, 2, last=True)
+    case.finish()
+    return case
+
+
 RUNS = [run_workload, run_mesh, run_backpressure, run_limits, run_special, run_overflow,
-        run_ring, run_resets, run_sweep_config, run_sweep_status]
+        run_ring, run_resets, run_sweep_config, run_sweep_status, run_address]
 
 
 def generate(folder, names=None):
