@@ -179,22 +179,9 @@ if {$repair} {
   # estimate of the nets they change, on which a padded gate copy, relieved of its registers, reads earlier
   # (r14); round 2 reads them extracted above.
   if {$round == 1} {
-    # The latest registers hang from clock gates whose 16 registers spread over up to 19 um: in r14 the three
-    # latest gates took 45 to 53 ps from their input to their latest register at SS, extracted, where a gate
-    # with 16 registers over 5 um took 40 ps and one with 8 took 33 ps, and the latest register stood 1.6 ps
-    # inside the 350 ps insertion limit. So each gate whose latest register lies above 335 ps on the
-    # extraction is split in two by location, the copy placed at its half's centre, before the pads are
-    # decided. The new nets are estimated, and the extraction is read again over that estimate; the copy's
-    # input pin, which the extraction of its input net lacks, sees no wire there until round 2. Tried with a
-    # bound of 340 ps on r14's routed database before its ECO (this round, stopped after the repair): two
-    # gates split, their four halves' latest registers all under 330 ps on the new nets' estimate, and the
-    # latest register of the block 339.6 ps, from 347.6.
-    set copies [split_clock_gates [late_clock_gates clk clk_group 335.0 4]]
-    puts "ECO: $copies late clock gates split"
-    if {$copies > 0} {
-      estimate_parasitics -placement
-      read_extracted $::env(PBC_ECO_SPEF)
-    }
+    # Late clock gates are not split here. In r15 the kept half of a split gate came out later once routed than
+    # the whole gate had been (346.4 against 343.2 ps at SS), so the split did not buy the skew it aimed at. The
+    # procedures stay in flow/pbc_top/clock_split.tcl, which the flow does not source.
     puts "ECO: [pad_early_drivers clk clk_group BUFx4f_ASAP7_75t_SL 70 3 2 1] clock pads below early group drivers"
   }
 
@@ -205,6 +192,10 @@ if {$repair} {
   # leaves 5 ps over that error.
   set ::env(HOLD_SLACK_MARGIN) 5
   set ::env(SETUP_SLACK_MARGIN) 15
+  # Repair without gate cloning. In r16 setup repair cloned a driver of u_vtx_ingest.beat_data[89] and stopped
+  # at once on GRT-0703 (no routing segment reaches a pin position), in both starts: the clone's input pins
+  # join nets that are routed already.
+  set ::env(SKIP_GATE_CLONING) 1
   repair_timing_hold_cells repair_timing_helper
   puts "ECO: after repair, changed nets on their placement estimate"
   report_worst_slack -max -digits 1
