@@ -192,10 +192,12 @@ if {$repair} {
   # leaves 5 ps over that error.
   set ::env(HOLD_SLACK_MARGIN) 5
   set ::env(SETUP_SLACK_MARGIN) 15
-  # Repair without gate cloning. In r16 setup repair cloned a driver of u_vtx_ingest.beat_data[89] and stopped
-  # at once on GRT-0703 (no routing segment reaches a pin position), in both starts: the clone's input pins
-  # join nets that are routed already.
-  set ::env(SKIP_GATE_CLONING) 1
+  # Setup repair here only resizes cells and swaps thresholds. In r16 a gate clone and then a buffer, each on
+  # the path to u_vtx_ingest.beat_data[89], stopped the repair at once on GRT-0703 (no routing segment reaches a
+  # pin position): a move that splits a routed net under incremental global routing needs a route that ends
+  # at each of its pins. Hold repair still inserts buffers, as in r15's ECO.
+  set ::env(SETUP_MOVE_SEQUENCE) "vt_swap,sizeup"
+  set ::env(SKIP_LAST_GASP) 1
   repair_timing_hold_cells repair_timing_helper
   puts "ECO: after repair, changed nets on their placement estimate"
   report_worst_slack -max -digits 1
