@@ -116,7 +116,7 @@ fixes are part of Specification and Interface.
        synthesized and the final netlist from three random start states and
        from all ones, and every run passes. Run r15, the fourth release 1.1
        candidate: sign-off ``gatesim`` passes its 20 items on that run's
-       netlists.
+       netlists. Run r16, the current design: 22 items pass.
    * - R11
      - Hold binds at the SRAM inputs, with no room reserved for it
      - Each input needs 63 ps at the fast corner and a scan flop gives about
@@ -146,7 +146,11 @@ fixes are part of Specification and Interface.
        hold met at every SRAM input (sign-off slack) with 3,057 hold
        buffers there, 1.85% of the cell area, about four on each
        write-data bit ahead of its fanout to the four macros, as this
-       finding planned, but as BUFx2 rather than delay cells.
+       finding planned, but as BUFx2 rather than delay cells. Run r16, the
+       current design, with the same target and the kit's HB hold buffers
+       in hold repair: SRAM pins 13.6 ps behind, 6.7 and 20.6 ahead at SS,
+       TT and FF (``make measure``), hold met at every SRAM input (sign-off
+       slack), and 3,519 hold buffers in all, 2.99% of the cell area.
    * - R12
      - Ring ports have no time left in scan shift
      - With ``ring_clk`` at 5 ns in ``shift`` and a 5 ns budget each way,

@@ -335,23 +335,29 @@ above come from a database that passes every other check.
 The models' output arcs are not fit to time the hold of your capturing
 registers (see Deliverables): use the output arrivals or flat timing.
 
-Release 1.1 is not made yet. Its latest candidate, run r15, is not a
-hand-off: it misses the skew target at FF by 0.5 ps and the hold-buffer
-target. For planning the top, its figures beside release 1.0's, from its
-sign-off and ``make measure`` on its final database:
+The current design is commit 0604652, built and signed off as run r16 with
+the same verdict as release 1.0: every check passes but mutants. Its RTL
+mends three faults of release 1.0 at the ports: a held block could be
+written at the end of the previous block, or after a core reset at an
+address that no copy carried, instead of at the restart base that it took;
+a block after one that ended at the top of the 40-bit space was written at
+address 0; and after a ring reset STATUS could match the sequence of a new
+commit before its copy had arrived. Integrate the current design rather
+than release 1.0. Its figures beside release 1.0's, from sign-off and
+``make measure`` on its final database:
 
-.. table:: Release 1.0 (run r11) and the 1.1 candidate (run r15)
+.. table:: Release 1.0 (run r11) and the current design (run r16)
 
    ==============================================  ===================  ===================
-   Figure                                          1.0, r11             1.1 candidate, r15
+   Figure                                          1.0, r11             current, r16
    ==============================================  ===================  ===================
-   Power at the typical corner, workload (mW)      169.4                120.8
+   Power at the typical corner, workload (mW)      169.4                120.0
    Of it in the macros (mW)                        140.3                93.3
-   Static drop, VDD / VSS                          1.62% / 1.32%        0.96% / 0.78%
-   ``clk`` latest sink, SS / TT / FF (ps)          323.2/271.2/246.6    346.4/292.0/267.0
-   Skew over flops and SRAM pins, SS / TT / FF     50.0/60.9/70.9       73.6/76.0/80.5
-   Mean ``clk`` arrival over the registers, SS     274.8                275.5
-   Port registers on ``clk`` from that mean, SS    within 15.1          within 25.4
+   Static drop, VDD / VSS                          1.62% / 1.32%        1.02% / 0.78%
+   ``clk`` latest sink, SS / TT / FF (ps)          323.2/271.2/246.6    347.9/290.7/262.0
+   Skew over flops and SRAM pins, SS / TT / FF     50.0/60.9/70.9       69.3/69.9/72.1
+   Mean ``clk`` arrival over the registers, SS     274.8                279.8
+   Port registers on ``clk`` from that mean, SS    within 15.1          within 33.4
    ==============================================  ===================  ===================
 
 The macros' power falls because each SRAM clock now stops while its macro

@@ -192,3 +192,19 @@ r03, which gives it at FF.
      - 0 after 8 passes; ECO 0 after 4 (1,237, 84, 44, 0)
      - 12,052; 7,010 hold buffers, 4.24% of cell area
      - `r15_candidate.rst <r15_candidate.rst>`_
+   * - r16
+     - 0554278; ECO from 0604652
+     - first build of the RTL with the write-address and STATUS mends, and
+       of hold repair with the HB cells: ``make final`` from a fresh clone
+       into an empty folder; the ECO stopped three times on GRT-0703 and ran
+       again after each fix. ``--record`` and ``--release`` runs. Every
+       sign-off check but mutants passes; 120.0 mW, 11,859 um2, drop 1.02%
+       against 1.8%; ``make measure``: all 11 targets met, skew 69.3 / 69.9 /
+       72.1 ps, hold buffers 2.99% of cell area
+     - +20.7 at SS (sign-off)
+     - 0.0
+     - +0.7 at FF (sign-off)
+     - 0
+     - 0 after 6 passes; ECO 0 after 4 (614, 43, 25, 0)
+     - 11,859; 3,519 hold buffers, 2.99% of cell area
+     - `r16_mended.rst <r16_mended.rst>`_

@@ -9,52 +9,38 @@ descriptor for each block. A register ring on its own clock programs it. The
 block is `pbc_top`, built flat from SystemVerilog to layout on ASAP7 at
 1.0 GHz, with 18 SRAM macros.
 
-![Routed pbc_top](runs/pictures/pbc_top_routed_r10.png)
+![Routed pbc_top](runs/pictures/pbc_top_routed_r16.png)
 
-The design is **not signed off**. Release 1.0 is commit 7781475, with its figures from its release run (run r11), `make signoff` from a clean checkout into an empty
-build folder, ends `signoff run signoff/pbc_top.toml --release` with
-**SIGNOFF FAIL**, 28 checks passed and mutants failed. Mutants catches 24
-of 30 on the default draw against a bar of 26, and stands as a listed miss
-in `signoff/pending`, the list's only row; `make signoff`'s own sign-off
-step, without the release bars, ends SIGNOFF OPEN on it. Timing, slew,
-clock, drop, drc, lvs, the project's own scripts and the hand-off views'
-checks pass on the database that `make signoff` builds. The RTL is frozen
-(see below).
+The design is **not signed off**. The current design is commit 0604652,
+built by run r16 ([runs/r16_mended.rst](runs/r16_mended.rst)) from a fresh
+clone into an empty build folder. Its `signoff run
+signoff/pbc_top.toml --release` ends **SIGNOFF FAIL**, with 28 checks
+passed and mutants failed. Mutants catches 24 of 30 on the default draw
+against a bar of 26, and stands as a listed miss in `signoff/pending`, the
+list's only row. Without the release bars, sign-off ends SIGNOFF OPEN on
+it. Every other sign-off check passes, and so do the project's own checks
+and `make measure`'s eleven targets, among them clk skew within 80 ps at
+every corner (69.3, 69.9 and 72.1 ps at SS, TT and FF) and hold buffers at
+2.99% of the cell area. `runs/signoff.csv` holds r16's figures, from its
+`signoff run --record`.
 
-Release 1.1, which recovers the area and power that hold repair and the
-clock network take, is not made yet. Its changes are in: each SRAM clock
-pin behind a clock gate on its macro's enable, the scan chains stitched
-again by clock group after the tree, a hold margin set from the measured
-gap between the flow's estimate and extraction, an ECO stage in two rounds
-whose second repairs whatever the first round's extraction still breaks,
-and clock fixes against the skew under extraction. Four candidates have
-been built, each from the RTL; the latest is run r15
-([runs/r15_candidate.rst](runs/r15_candidate.rst)), `make signoff` from a
-fresh clone at commits edd48ee and f811131. On its database every sign-off
-check passes but mutants, the pending row, as in 1.0 (its `--release`
-run: SIGNOFF FAIL, 28 passed, mutants failed); power is 120.8 mW
-(target 140), the cell area 12,052 um2 (12,100), the drop 0.96% and
-0.78%, setup +10.3 ps and hold +0.3 ps, and the ECO's setup margin covers
-its estimate error by 15.1 ps (5). `make measure` on it meets clk
-insertion at every corner (346.4 / 292.0 / 267.0 ps at SS / TT / FF) and
-skew at SS and TT (73.6 and 76.0 ps), with the SRAM pins now inside the
-flops' spread at every corner. It misses two targets. Skew at FF is
-80.5 ps against 80, over the flops alone: the latest register hangs from a
-clock gate that the ECO split in two, whose kept half came out later once
-routed. And hold buffers take 4.24% of the cell area against 4%: the later
-SRAM clocks need about four BUFx2 on each SRAM write-data bit. The
-candidates before it are [r12](runs/r12_candidate.rst) (slew miss),
-[r13](runs/r13_candidate.rst) (insertion and skew misses) and
-[r14](runs/r14_candidate.rst) (skew misses at TT and FF); the breakdown of
-release 1.0 that led to these changes is
-[runs/r11_breakdown.rst](runs/r11_breakdown.rst). `runs/signoff.csv`
-holds r15's figures, from its `signoff run --record`.
+Run r16 is the first build of the RTL at commit 588ae65, which mends three
+faults that showed at the ports with legal input (see RTL freeze). It also
+carries the changes that runs r12 to r15 built towards a release 1.1 with
+less area and power: each SRAM clock pin behind a clock gate on its
+macro's enable, the scan chains stitched again by clock group after the
+tree, a hold margin set from the measured gap between the flow's estimate
+and extraction, hold repair with the kit's HB hold buffers, an ECO stage in
+two rounds, and clock fixes against the skew under extraction. Against
+release 1.0 its power is 120.0 mW (169.4) and its cell area 11,859 um2
+(12,605). The last candidate before the RTL mend, run r15
+([runs/r15_candidate.rst](runs/r15_candidate.rst)), missed skew at FF by
+0.5 ps and the 4% hold-buffer share, which r16 meets. No release 1.1 has
+been cut.
 
-The flow at the head of main differs from r15's in one change, commit
-1a6c8f7: hold repair places the kit's HB hold buffers
-(`flow/lib/hold.tcl`). Tried on r15's placed database through global
-routing, it cut the hold buffers there from 4.20% to 2.97% of the cell
-area; detailed routing, the ECO and sign-off have not run on it.
+Release 1.0 is commit 7781475. Its release run (run r11) ended SIGNOFF FAIL
+on mutants alone, with every other check passing, and its RTL carries the
+three faults that commit 588ae65 mends.
 
 ## Release 1.0
 
@@ -77,39 +63,40 @@ netlist are byte for byte those of run r10.
 ## Targets and results
 
 Each figure names the run that gave it; the runs name their commits:
-release 1.0 is commit 7781475 (run r11), the 1.1 candidate r15 was built at
-commits edd48ee and f811131 (see its record). Run records are in
+release 1.0 is commit 7781475 (run r11), and the current design, run r16,
+was built at commits 0554278 to 0604652 (see its record). Run records are in
 [runs/](runs/README.rst). Timing is sign-off's, with parasitics extracted
 from the routed database; clock figures are from `make measure` on the
-same database. The rows marked 1.1 are the targets of release 1.1 alone.
+same database. The rows marked 1.1 are the targets that the changes after
+release 1.0 set themselves.
 
-| Target | Specification | Release 1.0 | Run | 1.1 candidate, run r15 |
+| Target | Specification | Release 1.0 | Run | Current design, run r16 |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.2 ps at SS (`u_dedupe.stage3_tag[7]` to `u_dedupe.forward_entry[8]`), +135.5 at TT, +194.4 at FF (sign-off, func) | r11 | met: +10.3 ps at SS (`axi_wready` to `u_axi_writer.u_data_gate.u_icg_copy1/ENA`), +122.3 at TT, +179.8 at FF (sign-off, func) |
-| Clocked setup and hold | closed at SS and FF | met at every corner in func and shift; hold +11.6 / +8.6 / +5.5 ps at SS / TT / FF (sign-off) | r11 | met at every corner in func and shift; hold +24.3 / +14.4 / +0.3 ps at SS / TT / FF (sign-off) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | met: +4.2 ps at SS (`u_dedupe.stage3_tag[7]` to `u_dedupe.forward_entry[8]`), +135.5 at TT, +194.4 at FF (sign-off, func) | r11 | met: +20.7 ps at SS (`u_block_drain.phase[0]` to `u_block_drain.g_lane[3].u_lane.stage1_distance[0]`), +161.3 at TT, +229.7 at FF (sign-off, func) |
+| Clocked setup and hold | closed at SS and FF | met at every corner in func and shift; hold +11.6 / +8.6 / +5.5 ps at SS / TT / FF (sign-off) | r11 | met at every corner in func and shift; hold +22.6 / +13.3 / +0.7 ps at SS / TT / FF (sign-off) |
 | Ring clock | 100 MHz, asynchronous | met (sign-off) | r11 | met (sign-off) |
 | Scan shift | 200 MHz | setup and hold met in shift at every corner (sign-off) | r11 | setup and hold met in shift at every corner (sign-off) |
-| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r11 | as in 1.0; sign-off passes sdc and constrained; port registers within 31.3 ps of the mean at FF (50) |
-| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.6 at FF (`make measure`, extracted) | r11 | met: 346.4 ps at SS, 292.0 at TT, 267.0 at FF (`make measure`, extracted) |
-| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted); clock slew 39.6 ps against 60 (sign-off) | r11 | 73.6 ps at SS, 76.0 at TT, **80.5 at FF, missed** by 0.5 ps (`make measure`, extracted, the flops alone); clock slew 40.6 ps (sign-off) |
-| SRAM clock ahead of the registers | about 40 ps in the plan, set to keep the skew the flops' own | r09 clock stage (placement parasitics) 12.0 ps at SS, 19.2 at TT, 24.7 at FF | r09 | taps aim 15 ps behind at SS; extracted, SRAM pins +20.3 / +0.7 / -12.7 ps against the flops' mean at SS / TT / FF (`make measure`) |
-| Hold buffers | under 10% of cell area | 8.30% (14,353 cells) on the final database | r11 | 4.24% (7,010 cells, 511.1 of 12,052 um2; `make breakdown`); 1.1 target 4%: **missed** |
-| SLVT share | at most 32% of cells | 6.78% (6,394 of 94,301) on the final database | r11 | 6.53% (5,680 of 86,974) (`make measure`) |
+| Port budgets | 400 ps vertex, 450 ps write and descriptor, 5 ns ring | in the SDC, from the mean clock arrival; sign-off passes sdc and constrained | r11 | as in 1.0; sign-off passes sdc and constrained; port registers within 33.4 ps of the mean at SS (50) |
+| Clock insertion | at most 350 ps | met: 323.2 ps at SS, 271.2 at TT, 246.6 at FF (`make measure`, extracted) | r11 | met: 347.9 ps at SS, 290.7 at TT, 262.0 at FF (`make measure`, extracted) |
+| Clock skew, flops and SRAM pins | at most 80 ps | met: 50.0 ps at SS, 60.9 at TT, 70.9 at FF (`make measure`, extracted); clock slew 39.6 ps against 60 (sign-off) | r11 | met: 69.3 ps at SS, 69.9 at TT, 72.1 at FF (`make measure`, extracted); clock slew 40.7 ps (sign-off) |
+| SRAM clock ahead of the registers | about 40 ps in the plan, set to keep the skew the flops' own | r09 clock stage (placement parasitics) 12.0 ps at SS, 19.2 at TT, 24.7 at FF | r09 | taps aim 15 ps behind at SS; extracted, SRAM pins +13.6 / -6.7 / -20.6 ps against the flops' mean at SS / TT / FF (`make measure`) |
+| Hold buffers | under 10% of cell area | 8.30% (14,353 cells) on the final database | r11 | 2.99% (3,519 cells, 354.3 of 11,859 um2; `make measure`); 1.1 target 4%: met |
+| SLVT share | at most 32% of cells | 6.78% (6,394 of 94,301) on the final database | r11 | 6.72% (5,583 of 83,135) (`make measure`) |
 | Outline | 2:1, long side south, 54% starting utilization | 339.12 x 169.56 um die, 336.96 x 167.40 um core, 53.94% | r02, frozen | unchanged |
 | Routing | signals to M7, M8 and M9 for power | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass | r11 | routed on M2 to M7 with no violation; sign-off routing, lvs and drc pass |
-| Static IR drop | within 3% per rail | 1.62% on VDD, 1.32% on VSS (sign-off) | r11 | 0.96% on VDD, 0.78% on VSS (sign-off) |
-| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r11 final netlist | r11 | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r15 final netlist |
-| Reset | no control output unknown after reset | `make xprop-sim` passes on the r11 final netlist | r11 | `make xprop-sim` passes on the r15 final netlist |
+| Static IR drop | within 1.8% per rail, the block's share of 3% | 1.62% on VDD, 1.32% on VSS (sign-off) | r11 | 1.02% on VDD, 0.78% on VSS (sign-off) |
+| Scan | eight chains within 10%, lockup latches, no chain ending on a synchronizer | 7 chains of 1,669 and one of 1,668 with its lockup latch; `make scan-sim` passes on the r11 final netlist | r11 | 3 chains of 1,670 and 5 of 1,669, one with its lockup latch; `make scan-sim` passes on the r16 final netlist |
+| Reset | no control output unknown after reset | `make xprop-sim` passes on the r11 final netlist | r11 | `make xprop-sim` passes on the r16 final netlist |
 | Throughput | at most 3.25 input cycles per vertex, all unique | 3.1413 | bench `workload`, sign-off bench run on 76b267b | 3.1413 (sign-off bench) |
 | Header deadline | first header beat within 32 cycles of the last input beat | 21 cycles at most | bench `workload` on 76b267b | 21 cycles at most (sign-off bench) |
-| Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 | 77,546 cells and 18 macros at synthesis (sign-off) |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b | 99.85% of lines, 99.64% of branches (sign-off) |
+| Size | about 50,000 cells | 77,136 cells and 18 macros at synthesis | r02 | 77,306 cells and 18 macros at synthesis (sign-off) |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.64% of branches | sign-off function run on 76b267b | 99.85% of lines, 99.65% of branches (sign-off) |
 | Mutants | 85% of 30, 70% of 20 in control | **missed**: 24 of 30 (open, see below); 19 of 20 in control | r11 release run | **missed**: 24 of 30, as in 1.0; 19 of 20 in control (sign-off) |
-| Cell area (1.1) | at most 12,100 um2 | 12,605 um2 | r11 | 12,052 um2 (sign-off) |
-| Power (1.1) | at most 140 mW on the sign-off workload | 169.4 mW | r11 | 120.75 mW: macros 93.28 (84.0 of it the specification's estimate), clock 8.25, sequential 7.71, combinational 11.50 (sign-off; `make breakdown`) |
-| ECO setup margin (1.1) | covers the estimate error by at least 5 ps | 10 ps margin against a 9.6 ps error | r11 | 15 ps margin; the estimate 0.1 ps harsher than routing on the worst path: covered by 15.1 ps |
+| Cell area (1.1) | at most 12,100 um2 | 12,605 um2 | r11 | 11,859 um2 (sign-off) |
+| Power (1.1) | at most 140 mW on the sign-off workload | 169.4 mW | r11 | 120.04 mW: macros 93.28 (84.0 of it the specification's estimate), clock 7.81, sequential 7.70, combinational 11.24; leakage 2.51 (sign-off) |
+| ECO setup margin (1.1) | covers the estimate error by at least 5 ps | 10 ps margin against a 9.6 ps error | r11 | 15 ps margin, not drawn on: the estimate read the worst repaired path at least 38.6 ps harsher than routing |
 
-The release run's `signoff run --release` (35 minutes at 8 cores, run
+Release 1.0's `signoff run --release` (35 minutes at 8 cores, run
 r11), on the database that `make signoff` built from an empty folder,
 passes lock, size, structure, bench, design, placement, coverage, grid,
 crossings, equiv, lvs, parasitics, electrical, corners, slack, power,
@@ -125,9 +112,14 @@ the record check found all 18 recorded figures unchanged.
 
 The RTL was frozen at commit e56d38d. The runs of the first full pass called
 for no RTL change: their misses are in the clock structure and the flow.
-Release 1.1 changes it once, at commit 5c7c1e3, to put each SRAM clock
-behind a gate on its macro's enable, with its reason from the breakdown of
-release 1.0 and the review findings T1 to T6. The
+It has changed twice since. Commit 5c7c1e3 puts each SRAM clock behind a
+gate on its macro's enable, with its reason from the breakdown of release
+1.0 and the review findings T1 to T6. Commit 588ae65 mends three faults
+that show at the ports with legal input, each with a bench case that fails
+without the mend: a held block now keeps the restart base that it took, a
+block after one that ends at the top of the 40-bit space is held instead of
+written at address 0, and after a ring reset STATUS shows sequence 0 until
+a copy committed since has reached the core. The
 outline is computed from the frozen netlist, 10,919 um2 of cells and
 19,507 um2 of macros at 54% of the core, as a 2:1 rectangle with its long
 side south, and is fixed in `flow/pbc_top/config.mk` (`PBC_DIE_WIDTH`):
@@ -144,8 +136,8 @@ or a failing test.
 ## Open items
 
 - Mutants: the default draw catches 24 of 30 against a bar of 26, and stands
-  in `signoff/pending`; under the release bars it fails, so release 1.0 is
-  not signed off. The six survivors were each worked through from the
+  in `signoff/pending`; under the release bars it fails, so neither
+  release 1.0 nor run r16 is signed off. The six survivors were each worked through from the
   RTL, and the row in `signoff/pending` gives the reason for each: the sign
   of the quantizer's base difference and its upper clamp (every stored
   value lies inside its own block's range), bit 7 of the packer's index
@@ -155,41 +147,28 @@ or a failing test.
   hides) and the read enable of the second index register file held on
   (the packer masks the read data with the delayed read enable). Draws with
   `--seed 1` and `--seed 2` catch 27 and 28 of 30.
-- Release 1.1's clock skew at FF, a 1.0 target that three well-founded
-  attempts have missed: 80.5 ps against 80 in run r15, 73.6 and 76.0 ps at
-  SS and TT, all of it the flops' own spread (186.4 to 267.0 ps at FF).
-  The attempts: the late leaf halved (r13, 86.9 ps at FF), the tree's
-  long-wire buffers moved towards their loads with the ECO's clock pads
-  (r14, 90.6 ps, the SRAM pins up to 17 ps before the earliest flop), and
-  the SRAM taps 15 ps behind the registers' mean with the ECO's split of
-  late clock gates (r15: the SRAM pins now inside the flops' spread at
-  every corner). What limits it: the latest register, at 346.4 ps at SS,
-  hangs from the kept half of a gate that the ECO split; the split's
-  estimate put it at 332.6 ps and the routed half came out later than the
-  whole gate had been (343.2 ps). `signoff/pending` takes only rows that
-  name one of the sign-off command's checks, and this target is
-  `make measure`'s, so it stands here.
-- Release 1.1's hold buffers: 4.24% of the cell area in r15 against 4%
-  (r13: 3.08%, r14: 3.30%). The later SRAM taps that took the SRAM pins
-  inside the skew window cost about 1,300 more buffers at the SRAM write
-  inputs, about four BUFx2 in series on each write-data bit ahead of its
-  fanout to four macros. Commit 1a6c8f7 lets hold repair use the kit's HB
-  hold buffers, which give about twice the delay of BUFx2 at FF for 1.4
-  times the area; tried on r15's placed database it took the share at
-  global routing from 4.20% to 2.97%, with every cell pin reachable by
-  the router's pin access. It has not been routed.
+- The bench cannot show the hazard behind the STATUS rule after a ring
+  reset. In the bench's timing the copy of a commit always reaches the core
+  before the next STATUS poll can read it, so a driver that trusted an early
+  match would still draw with the new setting. The bench case for that rule
+  checks that STATUS reads sequence 0 for the kept copy, before and in the
+  ring cycle after the one commit that repeats its sequence.
+- The ECO's setup repair only resizes cells and swaps thresholds. Moves
+  that insert or clone cells on a routed net stopped the repair on GRT-0703
+  in r16, so the ECO cannot buffer for setup. In r16 it did not need to:
+  its routed result reads +15.8 ps at SS against a 15 ps margin.
 - The ECO stage estimates the nets it changes on M2's resistance and
   capacitance, since the platform's average read 1.35 times kind on slews
   over 200 ps (`make slew-estimate` on r12), and its second round repairs
   only what the first round's extraction still breaks. In r13 the first
   round left nothing, and the scan-enable net that failed in r12 (358.6 ps)
   read 266.4 ps.
-- Detailed routing took 97 to 112 minutes at 8 threads up to r14 and 57
-  in r15, on another machine of the same kind, and each ECO round that
-  repairs 43 to 88, most of it whole-die routing passes for 20 to 260
-  changed nets; a clean `make signoff` took 4 hours 53 minutes in r15
-  with its sign-off step and own checks, 42 minutes of it an ECO start
-  that stopped, and the record and release runs after it about an hour.
+- Detailed routing took 57 to 112 minutes at 8 threads from r12 to r16
+  (59.7 in r16), and each ECO round that repairs 40 to 90, most of it
+  whole-die routing passes for 170 to 260 changed nets. In r16 the
+  stages up to the final database took 3 hours 48 minutes, of which
+  about 50 minutes went to three ECO starts that stopped (see its record),
+  and the record and release runs after them about an hour.
 - The hand-off views' timing models carry no derates and one
   clock-to-output arc a port, from the latest path. In r11 they show hold
   at the vertex inputs kinder than sign-off (+28.8 against +10.2 ps at FF)
@@ -237,6 +216,10 @@ database) and `make final`. Each stage runs again
 only when the content of its own inputs changes (`scripts/stamp.sh`), so a
 fresh checkout over an old build folder does not rerun the flow, while a
 clean build folder rebuilds every result from the committed files.
+`flow/pbc_top/clock_split.tcl` holds the ECO's split of late clock gates,
+which the flow no longer sources and CI does not run. It ran inside
+`flow/pbc_top/eco.tcl` from commit e62b0eb to commit f811131, the ECO of
+run r15.
 
 `make signoff` builds every stage from the RTL, runs
 `signoff run signoff/pbc_top.toml` whole, and then the project's own checks
